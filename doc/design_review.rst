@@ -1,0 +1,148 @@
+Rigaudon-LTA design review
+==========================
+
+Before design work the plan was checked by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Every fault below was shown with its failing case, and the plan was changed to fix
+it. No requirement was eased. A second round on the changed plan found S1 to S4.
+
+The tests are the testbench runs (``test=...``), the formal proof of the lane, the model tests under
+``model/``, our own sign-off scripts and the flow checks. An entry is closed when its test passes in a full
+run. So far only the model tests have been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A receiver that raises ``rec_tready`` only after it sees ``rec_tvalid`` (legal AXI4-Stream)
+       deadlocks a normalizer that stalls on a registered copy of ``rec_tready``, because the first record
+       never reaches the empty output register. A one-entry output register also loses a record when
+       ``rec_tready`` first falls.
+     - Two-entry skid slice. The normalizer advances on the slice's own full flag, and the drain reads
+       only against credits for the record FIFO.
+     - ``test=tvalid_wait``, ``test=backpressure``, every record compared with the model
+   * - R2
+     - high
+     - A zero sum with a nonzero count (the imaginary sum of every autocorrelation cell) has a leading-zero
+       count of 24, which gives an exponent of 122 or 123 and a field of 0.03125 or 0.0625 instead of +0.
+     - A zero flag from the normalize stage forces the field to +0. The result range is stated as 0 or
+       2\ :sup:`-16` to 2\ :sup:`23`.
+     - ``test=autocorrelation``, model tests (zero sums)
+   * - R3
+     - medium
+     - Quotient bits with no sticky bit: sum 1, count 3 rounds a false tie to even and gives
+       ``0x3EAAAAAA`` instead of ``0x3EAAAAAB``, about one record in eight one unit low.
+     - A sticky bit from the final remainder, rounding to nearest even, and the no-tie argument stated in
+       the interface note. The quotient width is set by S3.
+     - model tests (listed quotients and 200,000 random pairs against integer rounding), ``test=workload``
+       compares records bit for bit
+   * - R4
+     - medium
+     - Event counters clocked by ``csr_clk`` see every other ``clk`` edge, so a dump of 512 records counts
+       256, and the product and overrun counts are halved.
+     - Counters run on ``clk`` in ``lta_counters`` beside their sources, and the register block only reads
+       them.
+     - ``test=counters``, ``test=workload`` counter reads against the model
+   * - R5
+     - high
+     - The Yosys ``clockgate`` pass skips a flop whose synchronous reset has priority over its enable, so
+       with a reset on every flop nothing is gated. Coding the reset inside the enable then leaves a control
+       register at its power-up value through ``rst_csr_n``. Inferred gates have their test pin tied to 0,
+       which stops shift for a flop whose enable is low.
+     - Only control state has a reset. Gated control flops use enable = en or reset. A script after
+       synthesis connects every gate's test pin to ``scan_en``.
+     - ``test=resets``, four-state start-up simulation, scan flush simulation through every chain (with a
+       gate whose enable is low), share of gated flops in the synthesis report
+   * - R6
+     - high
+     - ``rec_tready`` low for 600 cycles during a dump is legal. The dump then ends near cycle 1,136, a legal
+       tag at 1,024 is accepted, and its sum is written about 117 cycles after acceptance against the limit
+       of six.
+     - Overrun hold: ``prod_ready`` falls shortly before ``INT_LENGTH`` while the previous dump is
+       unfinished, and the cycles are counted. Only an illegal short integration holds a beat.
+     - ``test=backpressure`` (no loss, no doubling, ``OVERRUN_CYCLES`` checked), ``formal/lta_lane``
+       (acceptance to write at most six cycles)
+   * - R7
+     - high
+     - A north-to-south stack of four upright lane blocks needs 146 um with halos. A core of 98 x 137 um
+       (5,000 um\ :sup:`2` of cells) cannot hold it, and the macros cannot be placed.
+     - The arrangement is chosen by a rule from the measured core, and the cell area comes from the first
+       synthesis.
+     - floorplan check at the chosen ``NUM_LANES``, placed layout picture
+   * - R8
+     - medium
+     - A channel of 16 um leaves 403 um\ :sup:`2` of rows after the 2 um halos, against 315 to 700
+       um\ :sup:`2` that a lane's accumulate logic, scan flops and macro hold buffers need.
+     - Channel width from the lane's synthesized area at 60% row density plus the halos.
+     - floorplan check (channel width), channel utilization in the placement run record
+   * - R9
+     - high
+     - A bank clock behind its own small ICG and connected after the tree is built leaves 50 fF on the gate
+       (46 fF allowed, about 385 ps of slew against 60 ps at the clock pin), puts the macro clock about
+       125 ps late, and needs about ten hold buffers on each of 640 macro inputs.
+     - Bank clocks are not gated. An idle bank is held by ``ren_in`` and ``wen_in``, and each bank's clock
+       pins hang on the lane's register tree through one strong leaf buffer counted in the tree plan.
+     - sign-off timing (clock-pin slew and skew at the macros), hold buffers per macro in the run record
+   * - R10
+     - medium
+     - With the tag read only on valid beats, parity 0, then a whole integration of tag 1 with nothing
+       valid, then tag 0, gives no swap: integration 8 is added into integration 6 and the numbering slips.
+     - ``prod_tag`` is sampled in every slot, and an empty integration gives a full dump of zero-count
+       records.
+     - ``test=empty_integration``, model tests (empty integration)
+   * - R11
+     - medium
+     - Saturating 32-bit rate counters stop after 4 s at one product per cycle, and only a reset clears
+       them.
+     - Rate counters wrap, error counters saturate, and ``COUNTER_CLEAR`` clears all.
+     - ``test=counters`` (a rate counter loaded near the top wraps, an error counter saturates), model tests
+   * - R12
+     - low
+     - Scan outputs have a budget only in shift mode, so in ``func`` the last flop of each chain drives an
+       unconstrained output.
+     - Scan outputs get an output delay in ``func`` too.
+     - ``signoff --early``, sign-off timing (constrained check in ``func``)
+   * - R13
+     - medium
+     - ``csr_clk_phase`` at 755 ps against ``clk`` leaves about 160 ps inside the block, too little for a
+       flop, a buffer and its wire with clock offset.
+     - Timed against ``clk`` with the 613 ps budget of ``prod_ready``, from a flop at the pin.
+     - sign-off timing (port budgets in ``func``)
+   * - S1
+     - high
+     - The divider's phase and gate were reset by the register reset, so a register reset of the block
+       alone stopped ``csr_clk_phase`` and froze the clock enable of an interconnect that was not in reset.
+     - The phase is held at 0 and the gate held open only while both synchronized resets are asserted.
+       Each reset alone leaves the phase toggling.
+     - ``test=resets`` (each reset alone and both, in mid-traffic, with an access in the first cycle after
+       each)
+   * - S2
+     - high
+     - With the ``csr_*`` port delays referenced to the gate output, the tree latency after the gate is not
+       counted, so a hold miss at the register flops on an AXI4-Lite input path is hidden.
+     - The SDC sets the ``csr_*`` delays with ``at_mean_arrival`` against the mean arrival at the register
+       flops, and the flow records one reported input path and one output path. To be confirmed by the
+       timing run.
+     - sign-off timing (port budgets and hold in ``func``)
+   * - S3
+     - medium
+     - 25 quotient bits (weights 2\ :sup:`0` to 2\ :sup:`-24`) leave no round bit when the quotient is
+       below 1. 1/3 must round up to ``0x3EAAAAAB`` and 9/11 must round down to ``0x3F51745D``, yet both
+       show the same significand pattern with the sticky bit set, so no rule can round both right.
+     - 26 quotient bits and a sticky bit.
+     - model tests (1/3, 9/11 and the random set)
+   * - S4
+     - high
+     - At five lanes neither arrangement fits: a stack of five upright blocks needs 184 um with halos, and
+       a row of three lane blocks is wider than the core.
+     - The floorplan script checks both row width and stack height of each arrangement and adds a
+       three-row arrangement. Which arrangement is used follows from the measured core at the chosen
+       ``NUM_LANES``.
+     - floorplan check at the chosen ``NUM_LANES``

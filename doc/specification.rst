@@ -1,0 +1,371 @@
+Rigaudon-LTA specification
+==========================
+
+Rigaudon-LTA integrates the cross-products of one X-engine slice. Each of ``NUM_LANES`` lanes adds one
+product per cycle into a 64-bit cell of its integrating SRAM bank, and at every integration boundary the
+block swaps banks and drains the finished bank through one shared normalizer onto an AXI4-Stream port.
+It is built on ASAP7 with OpenROAD-flow-scripts for 943 ps at SS, 0.63 V, 100 C. What is seen at the
+ports and registers is defined in the Rigaudon-LTA interface note. This note gives the implementation
+plan that meets it.
+
+The design is one flat level, ``rigaudon_lta``. We harden no partition, because a flat run of this size
+fits the machine and a hierarchy would add budgets, abstracts and a share of the IR-drop limit for no
+gain.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - module
+     - count
+     - job
+   * - ``lta_lane``
+     - L
+     - input and skid registers, lane check, bank select, read, accumulate and write pipeline with
+       forwarding, bank port muxes, drain register
+   * - ``lta_bank_ram``
+     - 2L
+     - wrapper of one ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits)
+   * - ``lta_control``
+     - 1
+     - slot and tag tracking, swap, start-up sweep, overrun and short-integration holds, ``prod_ready``
+   * - ``lta_drain``
+     - 1
+     - drain and clear sequencer, lane drain mux, record FIFO and its credits
+   * - ``lta_normalizer``
+     - 1
+     - two exact dividers, FP32 rounding, record packing
+   * - ``lta_record_out``
+     - 1
+     - two-entry AXI4-Stream skid slice at the east edge
+   * - ``lta_csr``
+     - 1
+     - AXI4-Lite slave, control and status registers, counter read mux
+   * - ``lta_counters``
+     - 1
+     - event counters on ``clk``, beside their sources
+   * - ``lta_clock_divider``
+     - 1
+     - phase flop and clock gate that make ``csr_clk``
+   * - ``lta_reset_sync``
+     - 2
+     - two-stage reset synchronizer
+   * - ``lta_clock_gate``
+     - many
+     - wrapper of the ASAP7 ICG cell
+
+A bank word holds the real sum in bits 63:40, the imaginary sum in 39:16 and the count in 15:0. Only
+control state has a reset (valid bits, state, parity, bank select, counters, registers). The wide data
+registers (product, skid, read, accumulate, write, history, drain, normalizer and record data) have none,
+so that synthesis can gate their clocks.
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - edge
+     - stage
+     - action
+   * - E0
+     - port
+     - beat accepted
+   * - E1
+     - S1 issue
+     - input register holds the beat, read address and enable go to the integrating bank
+   * - E2
+     - S2 read
+     - bank latches the read, data valid 218 ps later (typical view only)
+   * - E3
+     - S3 add
+     - read register captured, then forward select, add and saturate within the cycle
+   * - E4
+     - S4 write
+     - accumulate register drives the bank's write port
+   * - E5
+     -
+     - sum written
+
+The read register keeps the 218 ps macro read out of the accumulate loop. The loop runs from the
+accumulate register through a 4:1 AND-OR select into the 24-bit adders, the saturation and the 16-bit
+count adder, and back. The select is decoded one cycle early from registered compares of address, bank
+and valid. In priority order it takes the beat one cycle ahead (accumulate register), two ahead (write
+register), three ahead (one-deep history register) or the bank's read data. Distance three must be
+forwarded because our macro model returns unknown data for a read and a write of one address on the same
+edge. Every compare includes the bank select, so nothing is forwarded across a swap.
+
+The write latency of five cycles leaves one cycle of the customer's six. That cycle is used only by the
+first slot after a short-integration hold, which may issue one cycle late.
+
+Swap, drain and clear
+---------------------
+
+``lta_control`` tracks the parity and the cycles since the last swap slot. A slot's tag goes through the
+same input and skid registers as its beats, and each beat carries its own bank bit, so beats issued before
+the swap finish in the old bank.
+
+The drain starts when no lane has a write pending in the old bank, about four cycles after the swap. It
+reads lane 0 to L-1, cell 0 to 127, one word per cycle, and writes zero into each word one cycle after
+reading it. A word passes through the lane's drain register, the L:1 drain mux register and a record FIFO
+of at least six entries to the normalizer. The drain issues a read only with a credit, and credits count
+FIFO entries, so the FIFO is the only elastic point. The normalizer advances whenever the record slice's
+registered full flag is clear, never on ``rec_tready`` itself. An empty slice therefore always takes a
+record, and ``rec_tready`` drives only the slice.
+
+The overrun hold and the short-integration hold are decided in ``lta_control`` from the drain's done
+flag and the cycle count compared with ``INT_LENGTH``. The start-up sweep drives ``clear_write`` for
+both banks of every lane, one cell index per cycle.
+
+Normalizer
+----------
+
+Each of the two dividers takes the magnitude of a sum (1 to 2\ :sup:`23`) and the count (1 to 65,535),
+normalizes both to [1, 2) with leading-zero counts, and forms 26 quotient bits by restoring division at two
+or three bits a stage. The final remainder gives a sticky bit. Both dividers share the normalized count.
+The exponent follows from the two shift amounts and from whether the first quotient bit is set. Rounding
+is to nearest even, with a carry out of the significand raising the exponent. A zero flag from the
+normalize stage forces a zero sum to +0, and the zero-count flag forces both fields to +0.
+
+Twenty-six bits are needed because a quotient below 1 uses the bits of weight 2\ :sup:`-1` to
+2\ :sup:`-24` as its significand and the bit of weight 2\ :sup:`-25` as its round bit. The no-tie
+argument and the range are stated in the interface note, and the reference model rounds the exact
+rational instead, so that the two methods check each other.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 20 35
+
+   * - clock
+     - source
+     - period (func)
+     - use
+   * - ``clk``
+     - port
+     - 943 ps
+     - everything but the register file
+   * - ``csr_clk``
+     - ``lta_clock_divider``, ICG on alternate ``clk`` edges
+     - 1,886 ps
+     - AXI4-Lite slave and registers
+
+The divider's gate enable is ``phase | both_reset``, its test enable is ``scan_en``, and the phase flop is
+``phase <= both_reset ? 0 : ~phase``. The two clocks share one tree, every path between them is an
+ordinary synchronous path of one ``clk`` period, and the SDC names no exception between them. The SDC
+declares ``csr_clk`` with ``create_generated_clock -edges {1 2 5}`` on the gate output. The period is twice
+the core period, within the customer's 1,887 ps. The event counters run on ``clk`` because events arrive
+up to L times per ``clk`` cycle, and a register write that a ``clk``-domain unit acts on is qualified with
+the phase so that it acts once.
+
+Each reset pin passes through an ``lta_reset_sync`` of two plain flops on ``clk``. All other flops use
+synchronous reset. A control flop that is clock gated codes its reset inside its enable (enable = en or
+reset), because the Yosys ``clockgate`` pass skips a flop whose reset has priority over its enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - mode
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0 by case analysis
+     - ``clk`` 943 ps, ``csr_clk`` 1,886 ps
+   * - ``shift``
+     - free, timed
+     - ``clk`` 10 ns, every clock gate passed through its test enable
+
+Scan
+----
+
+We use full scan with eight chains of ASAP7 scan flops (``SDFH``, output QN only), stitched by location
+after placement. Yosys ties the test pin of every gate that it infers to 0, so a script after synthesis
+finds each gate's test pin by query and connects it to ``scan_en``. The scan ports stand in the RTL with
+the outputs tied low and are declared as inserted. In ``func`` the scan outputs get an output delay like
+any other port. The scan flush simulation shifts through every chain and includes a flop behind a gate
+whose functional enable is low.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times taller than wide at 54% starting utilization. The macros stand
+upright (8.36 x 33.6 um), because their pins lie on M4 along one long edge and M4 runs horizontally. A lane
+block is two facing macros, the pong bank mirrored (MY, pins east) and the ping bank in R0 (pins west),
+with the lane's read, accumulate and write logic in the channel between them. The kit's halo is 2 um on
+every macro side. The input and skid registers, the lane check and the drain register need not sit in the
+channel.
+
+The floorplan script derives every size from the first synthesis, with these symbols:
+
+- A\ :sub:`cells`: synthesized standard-cell area, A\ :sub:`lane`: one lane's accumulate logic, A\ :sub:`band`:
+  drain, normalizer, register block and counters;
+- A\ :sub:`macro` = 8.36 x 33.6 = 281 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - size
+     - formula
+   * - core area
+     - A\ :sub:`core` = (A\ :sub:`cells` + 2L · A\ :sub:`macro`) / 0.54
+   * - core width and height
+     - W = sqrt(A\ :sub:`core` / 1.4), H = 1.4 W
+   * - channel width
+     - C = A\ :sub:`lane` / (0.60 · 33.6 um) + 2 · 2 um
+   * - lane block
+     - w = 2 · 8.36 um + C + 2 · 2 um, h = 33.6 um + 2 · 2 um
+   * - west strip
+     - s = input registers of all lanes at 60% density over the core height
+   * - band between rows
+     - b = A\ :sub:`band` / (0.60 · (W - s))
+
+The arrangement is a rule of the floorplan script. It tries, in this order, and takes the first that fits:
+
+#. a single north-to-south stack beside the west strip, when L · h ≤ H and s + w ≤ W;
+#. two rows along the north and south edges (two and two at four lanes, three and two at five), when
+   s + ceil(L/2) · w ≤ W and 2h + b ≤ H;
+#. three rows (two, one and two from north to south at five lanes), when s + 2w ≤ W and 3h + 2b ≤ H.
+
+Each arrangement is checked for both row width and stack height, and the script stops with an error when
+none fits rather than overlap macros. With the plan's estimates a five-lane core is too narrow for three lane
+blocks in a row and too short for five in a stack, which is why the third arrangement exists. Which one is
+used follows from the measured core at the chosen ``NUM_LANES``.
+
+- The product pins run down the west edge in lane order, and the west strip holds the input and skid
+  registers, the lane checks and ``prod_ready``.
+- The drain mux sits at the centroid of the lane blocks' drain registers, and the normalizer runs from it
+  eastward to the record slice at the east edge.
+- The register block sits next to the ``csr_*`` pins on the south edge. ``clk`` and the scan ports enter at
+  the north.
+
+The script finds macros, pins and lane logic by query, so the arrangement follows ``NUM_LANES``. The CI
+floorplan check holds the placed design to the rule (macro orientation, halos, pin sides, channel width,
+utilization). The measured figures come from the first synthesis run and the floorplan run, and are
+entered here from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - A\ :sub:`cells` (um\ :sup:`2`)
+     - from the first synthesis run
+   * - A\ :sub:`lane` (um\ :sup:`2`)
+     - from the first synthesis run
+   * - core W x H (um)
+     - from the floorplan run
+   * - channel C and lane block w x h (um)
+     - from the floorplan run
+   * - arrangement
+     - from the floorplan run
+
+Clock tree and power
+--------------------
+
+The tree is built for ``clk`` with its wire estimate on M5 and LVT buffers, and ``csr_clk`` hangs on it
+behind the divider's gate. Clock gating is inferred by Yosys ``clockgate`` with the ASAP7 ICG cell. The
+kit keeps ``ICG*`` and ``SDF*`` on its dont-use list and our set-up leaves them there, since gates and scan
+flops are placed by name. The resizer therefore cannot upsize a gate, and each gated net gets its buffers
+from the tree builder.
+
+The bank clocks are not gated. An idle bank is held with ``ren_in`` and ``wen_in`` low. Each bank's
+``rclk`` and ``wclk`` (25 fF each, the load of about 100 flops) hang on their lane's register tree through
+one strong leaf buffer, which is counted in the tree plan, so a bank is clocked with the lane flops that
+drive it. Hold at the macro inputs (50 ps in the view) then needs only a few buffers per input. The tree is
+built to meet the sign-off clock-pin slew at the slow corner.
+
+Signals use M1 to M7. M8 and M9 carry only the power mesh, which the block's supply pins expose at the top.
+Static IR drop must stay within 3% per rail with each bank taken as 2.5 mW. The estimated power density is 2
+to 4 W/mm\ :sup:`2`, so the grid is dense from the first floorplan. The analysis feeds the grid at points on
+a regular pitch that stands for the chip's bumps, not at every strap.
+
+Sizing
+------
+
+``NUM_LANES`` moves the size most. The unit estimates of the plan sum to about 23,000 logic cells at four
+lanes, while the customer plans about 48,000 instances, and ASAP7 synthesis usually gives more cells than
+such estimates. We therefore synthesize at 3, 4 and 5 lanes and count ``synth_cells`` from sign-off.
+``NUM_LANES`` is set to the count nearest 48,000 among the lane counts that meet the throughput goal below.
+At one product per lane per cycle that goal needs at least four lanes, so three lanes are synthesized only
+to show the trend. If no count reaches 48,000, the planned size is corrected here with the measured counts.
+No logic is added to reach a size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - ``NUM_LANES``
+     - ``synth_cells``
+     - macros
+   * - 3
+     - from the first synthesis run
+     - 6
+   * - 4
+     - from the first synthesis run
+     - 8
+   * - 5
+     - from the first synthesis run
+     - 10
+
+Throughput
+----------
+
+The testbench's workload run measures two figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - figure
+     - definition
+     - goal
+   * - ``products_per_kcycle``
+     - accepted products per 1,000 cycles over whole integrations of 1,024 cycles, with ``rec_tready`` high
+     - at least 4,000
+   * - ``records_per_kcycle``
+     - records per 1,000 cycles from the first to the last record of a dump, both included
+     - at least 1,000
+
+With ``prod_ready`` high in every cycle the first figure is 1,000 · L, and with records back to back the
+second is 1,000. Both goals leave no margin, so any bubble in the input or the drain shows as a miss.
+
+Flow
+----
+
+- ``make`` runs OpenROAD-flow-scripts from a run-time platform that our set-up scripts build from the
+  installed kit. They only tighten it: layer limits, dont-use, clock-tree, hold-buffer, tie, tap and fill
+  lists, and per-layer RC.
+- Floorplan, pins, macros, power grid, clock tree, scan stitching and repair are our own hook scripts,
+  which find objects by query.
+- The SDC is arranged by clock and interface, one file per mode, and is sourced again after clock tree
+  synthesis so that port delays follow the mean clock arrival.
+- ``make`` also builds the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC.
+
+Sign-off
+--------
+
+The ``signoff`` command checks the design against the locked limits in its configuration, with modes
+``func`` and ``shift`` and corners SS, TT and FF. It covers the testbench on RTL and netlists, coverage and
+mutants, equivalence, clock-domain crossings, timing at every corner and mode with extracted parasitics and
+5% OCV, port budgets, electrical rules, layout, the power grid and static IR drop, and DRC and LVS.
+
+Our own scripts cover what the command does not measure:
+
+- utilization, clock skew and insertion delay, and the Vt mix (SLVT at most 32% of instances);
+- a scan flush simulation through every chain;
+- a short four-state simulation in which no control output is unknown after reset;
+- the per-layer RC correlation on M2 to M7 against OpenRCX (10% mean error on nets longer than 20 um);
+- the stage margin correlation on the 500 worst endpoints (25 ps).
+
+CI runs the design and bench checks, ``signoff run --early`` on the placed design, the flow through global
+placement, and the floorplan check on every landing. ``make signoff`` rebuilds from a clean checkout to GDS
+and runs everything, outside CI.
