@@ -641,9 +641,11 @@ the first reset edge may be lost with the rest of the state.
      - Both of the above, with ``csr_clk_phase`` low and ``csr_clk`` at the ``clk`` rate.
      - As for each alone, and the phase restarts as in `Clocks`_.
 
-No port takes a transfer while the logic behind it is in reset. The ready outputs of the register port
-are high again by the second csr edge after the register reset ends, and a request already waiting is
-then taken normally.
+No port takes a transfer while the logic behind it is in reset. The register block retimes its
+synchronized reset on ``csr_clk``, so its flops and its ready outputs follow the reset one csr edge later,
+together. A transfer taken at the csr edge where the retimed reset rises is completed before the reset
+acts. The ready outputs of the register port are high again by the second csr edge after the register
+reset ends, and a request already waiting is then taken normally.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

@@ -6,7 +6,8 @@ module lta_csr
   localparam int NUM_COUNTERS = NUM_LANES + 7
 ) (
   input  logic                       csr_clk,
-  input  logic                       rst,                // synchronized register reset
+  input  logic                       rst,                // synchronized register reset, clk domain
+  input  logic                       core_rst,           // synchronized core reset, clk domain
 
   // AXI4-LITE SLAVE
   input  logic                       csr_awvalid,
@@ -102,6 +103,16 @@ module lta_csr
     return target;
   endfunction
 
+  // RESET ON THE REGISTER CLOCK
+  // The synchronized reset comes from a clk flop. Retiming it on csr_clk keeps the
+  // paths to the ready outputs inside one register-clock period, and every flop
+  // here resets one edge later, so no transfer is taken at an edge that resets.
+  logic reset;
+
+  always_ff @(posedge csr_clk) begin
+    reset <= rst;
+  end
+
   // WRITE HANDSHAKE
   logic        aw_held;                                  // address taken, data awaited
   logic [7:0]  aw_addr;
@@ -116,10 +127,8 @@ module lta_csr
   logic [3:0]  write_strobe;
   target_t     write_target;
 
-  // The readies fall with the synchronized reset itself rather than at the next
-  // csr_clk edge, so no transfer is taken at an edge where the reset is asserted.
-  assign csr_awready = ~rst & ~aw_held & ~csr_bvalid;
-  assign csr_wready = ~rst & ~w_held & ~csr_bvalid;
+  assign csr_awready = ~reset & ~aw_held & ~csr_bvalid;
+  assign csr_wready = ~reset & ~w_held & ~csr_bvalid;
   assign aw_take = csr_awvalid & csr_awready;
   assign w_take = csr_wvalid & csr_wready;
   assign write_go = (aw_held | aw_take) & (w_held | w_take);
@@ -130,7 +139,7 @@ module lta_csr
   assign write_target = decode(write_address);
 
   always_ff @(posedge csr_clk) begin
-    if (rst || write_go) begin
+    if (reset || write_go) begin
       aw_held <= 1'b0;
     end else if (aw_take) begin
       aw_held <= 1'b1;
@@ -138,7 +147,7 @@ module lta_csr
   end
 
   always_ff @(posedge csr_clk) begin
-    if (rst || write_go) begin
+    if (reset || write_go) begin
       w_held <= 1'b0;
     end else if (w_take) begin
       w_held <= 1'b1;
@@ -175,21 +184,21 @@ module lta_csr
   end
 
   assign length_refused = length_merged < INT_LENGTH_MIN;
-  assign counter_load = write_go && write_target.kind == TARGET_COUNTER && write_strobe == 4'hf;
+  assign counter_load = write_go && write_target.kind == TARGET_COUNTER && write_strobe == 4'hf && !core_rst;
 
   always_comb begin
     unique case (write_target.kind)
-      TARGET_CONTROL,
-      TARGET_COUNTER_CLEAR: write_error = 1'b0;
+      TARGET_CONTROL: write_error = 1'b0;
+      TARGET_COUNTER_CLEAR: write_error = core_rst;
       TARGET_INT_LENGTH: write_error = length_refused;
-      TARGET_COUNTER: write_error = write_strobe != 4'hf;
+      TARGET_COUNTER: write_error = write_strobe != 4'hf || core_rst;
       default: write_error = 1'b1;
     endcase
   end
 
   // WRITE RESPONSE
   always_ff @(posedge csr_clk) begin
-    if (rst) begin
+    if (reset) begin
       csr_bvalid <= 1'b0;
     end else if (write_go) begin
       csr_bvalid <= 1'b1;
@@ -206,21 +215,21 @@ module lta_csr
 
   // CONTROL REGISTER
   always_ff @(posedge csr_clk) begin
-    if (rst || (control_write && write_strobe[0])) begin
-      enable <= rst ? 1'b0 : write_data[0];
+    if (reset || (control_write && write_strobe[0])) begin
+      enable <= reset ? 1'b0 : write_data[0];
     end
   end
 
   always_ff @(posedge csr_clk) begin
-    if (rst || (control_write && write_strobe[1])) begin
-      lane_enable <= rst ? '1 : write_data[8 +: NUM_LANES];
+    if (reset || (control_write && write_strobe[1])) begin
+      lane_enable <= reset ? '1 : write_data[8 +: NUM_LANES];
     end
   end
 
   // INTEGRATION LENGTH
   always_ff @(posedge csr_clk) begin
-    if (rst || (length_write && !length_refused)) begin
-      int_length <= rst ? INT_LENGTH_DEFAULT : length_merged;
+    if (reset || (length_write && !length_refused)) begin
+      int_length <= reset ? INT_LENGTH_DEFAULT : length_merged;
     end
   end
 
@@ -228,12 +237,12 @@ module lta_csr
   // The strobes stay up for one csr_clk period, and the counters act on them at
   // the single core clock edge that is also the next csr_clk edge.
   always_ff @(posedge csr_clk) begin
-    if (rst) begin
+    if (reset) begin
       counter_wr_en <= 1'b0;
       counter_clear <= 1'b0;
     end else begin
       counter_wr_en <= counter_load;
-      counter_clear <= write_go && write_target.kind == TARGET_COUNTER_CLEAR && write_strobe[0] && write_data[0];
+      counter_clear <= write_go && write_target.kind == TARGET_COUNTER_CLEAR && write_strobe[0] && write_data[0] && !core_rst;
     end
   end
 
@@ -250,7 +259,7 @@ module lta_csr
   logic [31:0] read_value;
   logic        read_error;
 
-  assign csr_arready = ~rst & ~csr_rvalid;
+  assign csr_arready = ~reset & ~csr_rvalid;
   assign ar_take = csr_arvalid & csr_arready;
   assign read_target = decode(csr_araddr);
 
@@ -283,7 +292,7 @@ module lta_csr
   // Data is taken at the edge that accepts the address, so a write accepted at
   // the same edge is not yet visible.
   always_ff @(posedge csr_clk) begin
-    if (rst) begin
+    if (reset) begin
       csr_rvalid <= 1'b0;
     end else if (ar_take) begin
       csr_rvalid <= 1'b1;

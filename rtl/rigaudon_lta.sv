@@ -289,6 +289,7 @@ module rigaudon_lta
   ) u_csr (
     .csr_clk          (csr_clk),
     .rst              (rst_csr),
+    .core_rst         (rst_core),
     .csr_awvalid      (csr_awvalid),
     .csr_awready      (csr_awready),
     .csr_awaddr       (csr_awaddr),

@@ -212,6 +212,13 @@ module csr_tb;
     return (rst_core && rst_csr) || scan_en;
   endfunction
 
+  // register reset as the register block sees it, one csr_clk edge late
+  logic csr_reset_seen;
+
+  always @(posedge csr_clk) begin
+    csr_reset_seen <= rst_csr;
+  end
+
   always @(negedge clk) begin
     // divider
     if (tracking) begin
@@ -246,7 +253,7 @@ module csr_tb;
       end
     end
 
-    if (rst_csr) begin
+    if (csr_reset_seen) begin
       check(!csr_awready && !csr_wready && !csr_arready, "handshake ready during register reset");
     end
 
