@@ -34,25 +34,37 @@ module lta_counters
 
   localparam int STEP_BITS = $clog2(NUM_LANES + 1);
 
-  // EVENT STEPS
+  // EVENTS AND STEPS
+  // Single events only enable their counter, and the increment is taken from the
+  // counter alone, so a late event such as rec_tready stays off the adder.
+  logic [NUM_COUNTERS-1:0] event_seen;
   logic [NUM_COUNTERS-1:0][STEP_BITS-1:0] step;
   logic [NUM_COUNTERS-1:0] saturating;
 
   always_comb begin
+    event_seen = '0;
     step = '0;
     saturating = '0;
 
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      step[lane] = STEP_BITS'(lane_accept[lane]);
+      event_seen[lane] = lane_accept[lane];
+      step[lane] = STEP_BITS'(1);
     end
-    step[INTEGRATIONS] = STEP_BITS'(integration_event);
-    step[RECORDS] = STEP_BITS'(record_event);
-    step[ZERO_COUNT_RECORDS] = STEP_BITS'(zero_count_event);
-    step[OVERRUN_CYCLES] = STEP_BITS'(overrun_event);
-    step[SHORT_INTEGRATIONS] = STEP_BITS'(short_event);
-    step[SATURATED_RECORDS] = STEP_BITS'(saturation_event);
+    event_seen[INTEGRATIONS] = integration_event;
+    event_seen[RECORDS] = record_event;
+    event_seen[ZERO_COUNT_RECORDS] = zero_count_event;
+    event_seen[OVERRUN_CYCLES] = overrun_event;
+    event_seen[SHORT_INTEGRATIONS] = short_event;
+    event_seen[SATURATED_RECORDS] = saturation_event;
+    step[INTEGRATIONS] = STEP_BITS'(1);
+    step[RECORDS] = STEP_BITS'(1);
+    step[ZERO_COUNT_RECORDS] = STEP_BITS'(1);
+    step[OVERRUN_CYCLES] = STEP_BITS'(1);
+    step[SHORT_INTEGRATIONS] = STEP_BITS'(1);
+    step[SATURATED_RECORDS] = STEP_BITS'(1);
 
     // several lanes can drop a beat in one cycle
+    event_seen[FIELD_ERRORS] = |field_errors;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       step[FIELD_ERRORS] = step[FIELD_ERRORS] + STEP_BITS'(field_errors[lane]);
     end
@@ -73,7 +85,7 @@ module lta_counters
 
     assign load = csr_edge & wr_en & (wr_index == 5'(index));
     assign wipe = csr_edge & clear;
-    assign bump = step[index] != '0;
+    assign bump = event_seen[index];
     assign sum = {1'b0, value} + 33'(step[index]);
 
     // a load in the same cycle as an event wins and the event is lost

@@ -26,3 +26,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after placement"
+
+# PORTS
+# The scan outputs end chains in func too, so the scan ports get the product
+# interface's core-clock budget in that mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.613]
+output_ns = [0.0, 0.613]
