@@ -2,7 +2,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
-NUM_LANES ?= 4
+NUM_LANES ?= 5
 FLOW_VARIANT ?= base
 
 BUILD := build

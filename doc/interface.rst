@@ -641,11 +641,15 @@ the first reset edge may be lost with the rest of the state.
      - Both of the above, with ``csr_clk_phase`` low and ``csr_clk`` at the ``clk`` rate.
      - As for each alone, and the phase restarts as in `Clocks`_.
 
-No port takes a transfer while the logic behind it is in reset. The register block retimes its
-synchronized reset on ``csr_clk``, so its flops and its ready outputs follow the reset one csr edge later,
-together. A transfer taken at the csr edge where the retimed reset rises is completed before the reset
-acts. The ready outputs of the register port are high again by the second csr edge after the register
-reset ends, and a request already waiting is then taken normally.
+No port takes a transfer while the logic behind it is in reset. The register block keeps its own copy
+of the synchronized register reset, taken at every csr edge, so that every path to its ports starts on
+``csr_clk``. The copy is set at the first csr edge at which the synchronized reset is high, and cleared at
+the first csr edge at which it is low. While the copy is set, ``csr_awready``, ``csr_wready``,
+``csr_arready``, ``csr_bvalid`` and ``csr_rvalid`` are low, ``csr_bresp`` and ``csr_rresp`` are OKAY, and the
+registers take their reset values at every csr edge. A transfer taken at the csr edge that sets the copy
+still acts, and the reset then overrides it and drops its response. The ready outputs of the register
+port are high again by the second csr edge after the copy is cleared, and a request already waiting is
+then taken normally.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -676,10 +680,10 @@ The sweep runs after the core reset and does not set its length. Both lengths ho
 including every cycle of a transfer between the two clocks, since every such transfer is a one-period
 synchronous path with no handshake of its own.
 
-After reset every control output is known: ``prod_ready``, ``rec_tvalid``, ``csr_bvalid``,
-``csr_rvalid``, the ready outputs and ``scan_out`` are low, and ``csr_clk_phase`` follows `Clocks`_. The
-data outputs ``rec_tdata`` and ``rec_tlast``, ``csr_bresp``, and ``csr_rdata`` and ``csr_rresp`` are
-defined only while their own valid is high.
+After reset every control output is known: ``prod_ready``, ``rec_tvalid``, ``rec_tlast``,
+``csr_bvalid``, ``csr_rvalid``, the ready outputs and ``scan_out`` are low, ``csr_bresp`` and
+``csr_rresp`` are OKAY, and ``csr_clk_phase`` follows `Clocks`_. The data outputs ``rec_tdata`` and
+``csr_rdata`` are defined only while their own valid is high.
 
 Scan
 ----

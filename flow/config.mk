@@ -7,7 +7,7 @@ export DESIGN_NICKNAME = rigaudon_lta
 export PLATFORM = asap7
 export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/asap7
 
-NUM_LANES ?= 4
+NUM_LANES ?= 5
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                 $(PROJECT_ROOT)/design.json)
 export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(PROJECT_ROOT)/$(file)))

@@ -114,6 +114,7 @@ module lta_csr
   end
 
   // WRITE HANDSHAKE
+  logic        b_pending;                                // write response waiting
   logic        aw_held;                                  // address taken, data awaited
   logic [7:0]  aw_addr;
   logic        w_held;                                   // data taken, address awaited
@@ -127,8 +128,8 @@ module lta_csr
   logic [3:0]  write_strobe;
   target_t     write_target;
 
-  assign csr_awready = ~reset & ~aw_held & ~csr_bvalid;
-  assign csr_wready = ~reset & ~w_held & ~csr_bvalid;
+  assign csr_awready = ~reset & ~aw_held & ~b_pending;
+  assign csr_wready = ~reset & ~w_held & ~b_pending;
   assign aw_take = csr_awvalid & csr_awready;
   assign w_take = csr_wvalid & csr_wready;
   assign write_go = (aw_held | aw_take) & (w_held | w_take);
@@ -199,17 +200,21 @@ module lta_csr
   // WRITE RESPONSE
   always_ff @(posedge csr_clk) begin
     if (reset) begin
-      csr_bvalid <= 1'b0;
+      b_pending <= 1'b0;
     end else if (write_go) begin
-      csr_bvalid <= 1'b1;
+      b_pending <= 1'b1;
     end else if (csr_bready) begin
-      csr_bvalid <= 1'b0;
+      b_pending <= 1'b0;
     end
   end
 
+  // The response falls with the retimed reset, so no response is completed at
+  // the edge where the block resets.
+  assign csr_bvalid = b_pending & ~reset;
+
   always_ff @(posedge csr_clk) begin
-    if (write_go) begin
-      csr_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+    if (reset || write_go) begin
+      csr_bresp <= reset ? RESP_OKAY : (write_error ? RESP_SLVERR : RESP_OKAY);
     end
   end
 
@@ -254,12 +259,13 @@ module lta_csr
   end
 
   // READ HANDSHAKE
+  logic        r_pending;                                // read response waiting
   logic        ar_take;
   target_t     read_target;
   logic [31:0] read_value;
   logic        read_error;
 
-  assign csr_arready = ~reset & ~csr_rvalid;
+  assign csr_arready = ~reset & ~r_pending;
   assign ar_take = csr_arvalid & csr_arready;
   assign read_target = decode(csr_araddr);
 
@@ -293,18 +299,25 @@ module lta_csr
   // the same edge is not yet visible.
   always_ff @(posedge csr_clk) begin
     if (reset) begin
-      csr_rvalid <= 1'b0;
+      r_pending <= 1'b0;
     end else if (ar_take) begin
-      csr_rvalid <= 1'b1;
+      r_pending <= 1'b1;
     end else if (csr_rready) begin
-      csr_rvalid <= 1'b0;
+      r_pending <= 1'b0;
     end
   end
+
+  assign csr_rvalid = r_pending & ~reset;
 
   always_ff @(posedge csr_clk) begin
     if (ar_take) begin
       csr_rdata <= read_value;
-      csr_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+    end
+  end
+
+  always_ff @(posedge csr_clk) begin
+    if (reset || ar_take) begin
+      csr_rresp <= reset ? RESP_OKAY : (read_error ? RESP_SLVERR : RESP_OKAY);
     end
   end
 

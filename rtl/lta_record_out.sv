@@ -47,10 +47,13 @@ module lta_record_out
 
   // DATA
   always_ff @(posedge clk)
-    if (head_load) begin
+    if (head_load)
       head_record <= skid_valid ? skid_record : in_record;
-      head_last <= skid_valid ? skid_last : in_last;
-    end
+
+  // rec_tlast is a control output, so it is low after reset like rec_tvalid
+  always_ff @(posedge clk)
+    if (rst || head_load)
+      head_last <= rst ? 1'b0 : (skid_valid ? skid_last : in_last);
 
   always_ff @(posedge clk)
     if (skid_load) begin

@@ -2,7 +2,7 @@
 module rigaudon_lta
   import lta_pkg::*;
 #(
-  parameter int NUM_LANES = 4,
+  parameter int NUM_LANES = 5,
   localparam int LANE_BITS = $clog2(NUM_LANES),
   localparam int ADDR_BITS = CELL_BITS + LANE_BITS
 ) (
