@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+RESULTS = "build/flow/results/asap7/rigaudon_lta/base"
+STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
+SLVT_LIMIT = 0.32
+
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_")
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+FLAVOUR_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+
+MASTER_COUNT = """\
+read_db $::env(VT_MIX_ODB)
+set counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  dict incr counts "[$master getName] [$master getType]"
+}
+dict for {key count} $counts {
+  puts "MASTER $key $count"
+}
+puts "MASTER_COUNT_DONE"
+"""
+
+
+def fail(message):
+    print(f"vt_mix: FAIL {message}")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("odb", nargs="?", help="database; the latest stage under the flow results when left out")
+    parser.add_argument("--work", default="build/checks/vt_mix")
+    args = parser.parse_args()
+
+    odb = args.odb or next((os.path.join(RESULTS, stage) for stage in STAGES
+                            if os.path.isfile(os.path.join(RESULTS, stage))), None)
+    if odb is None or not os.path.isfile(odb):
+        fail(f"missing database {odb or RESULTS + '/*.odb'}")
+
+    # MASTER COUNTS
+    os.makedirs(args.work, exist_ok=True)
+    script = os.path.join(args.work, "master_count.tcl")
+    with open(script, "w") as handle:
+        handle.write(MASTER_COUNT)
+    try:
+        result = subprocess.run(["openroad", "-exit", "-no_splash", "-threads", "1", script],
+                                capture_output=True, text=True, timeout=600,
+                                env=dict(os.environ, VT_MIX_ODB=odb))
+    except subprocess.TimeoutExpired:
+        fail("openroad stopped after 600 s")
+    if result.returncode != 0 or "MASTER_COUNT_DONE" not in result.stdout:
+        tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
+        fail(f"openroad could not count {odb}: {' | '.join(tail)}")
+
+    # CLASSES
+    # Taps, fill and decap are left out of the denominator, because they carry
+    # no logic and their number grows with the die, not with the Vt choice.
+    # Macros have no flavour. The share is SLVT among the remaining cells.
+    groups = {name: 0 for name in ["RVT", "LVT", "SLVT", "SRAM", "taps, fill, decap", "macros"]}
+    for line in result.stdout.splitlines():
+        if not line.startswith("MASTER ") or line == "MASTER_COUNT_DONE":
+            continue
+        fields = line.split()
+        if len(fields) != 4:
+            fail(f"line not read: {line}")
+        _, master, kind, count = fields
+        count = int(count)
+        flavour = FLAVOUR.search(master)
+        if kind == "BLOCK":
+            groups["macros"] += count
+        elif PHYSICAL.match(master) or kind.startswith(("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")):
+            groups["taps, fill, decap"] += count
+        elif flavour:
+            groups[FLAVOUR_NAMES[flavour.group(1)]] += count
+        else:
+            fail(f"no Vt flavour in master {master} ({kind}, {count} instances)")
+
+    logic = groups["RVT"] + groups["LVT"] + groups["SLVT"] + groups["SRAM"]
+    if logic == 0:
+        fail(f"no standard cells in {odb}")
+    share = groups["SLVT"] / logic
+
+    # TABLE
+    print(f"vt_mix: {odb}")
+    print(f"  {'class':<20}{'instances':>10}{'share':>9}")
+    for name, count in groups.items():
+        in_share = name in ("RVT", "LVT", "SLVT", "SRAM")
+        print(f"  {name:<20}{count:>10}{(f'{100 * count / logic:.1f}%' if in_share else '-'):>9}")
+    print(f"  {'standard cells':<20}{logic:>10}{'100.0%':>9}")
+
+    verdict = "PASS" if share <= SLVT_LIMIT else "FAIL"
+    print(f"vt_mix: {verdict} SLVT {100 * share:.1f}% of {logic} standard-cell instances "
+          f"(limit {100 * SLVT_LIMIT:.0f}%, taps, fill, decap and macros left out)")
+    sys.exit(0 if verdict == "PASS" else 1)
+
+
+if __name__ == "__main__":
+    main()
