@@ -23,7 +23,7 @@ Parameters
      - value
      - meaning
    * - ``NUM_LANES`` (L)
-     - 4 (3 to 5)
+     - 5 (3 to 5)
      - number of lanes, products per cycle
    * - ``LANE_BITS``
      - clog2(L)

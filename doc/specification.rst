@@ -248,8 +248,8 @@ used follows from the measured core at the chosen ``NUM_LANES``.
 
 The script finds macros, pins and lane logic by query, so the arrangement follows ``NUM_LANES``. The CI
 floorplan check holds the placed design to the rule (macro orientation, halos, pin sides, channel width,
-utilization). The measured figures come from the first synthesis run and the floorplan run, and are
-entered here from them.
+utilization). The figures below come from the five-lane synthesis and floorplan (runs record "Placement
+at five lanes").
 
 .. list-table::
    :header-rows: 1
@@ -258,15 +258,18 @@ entered here from them.
    * - figure
      - value
    * - A\ :sub:`cells` (um\ :sup:`2`)
-     - from the first synthesis run
+     - 4,358 (7,110 with the ten banks)
    * - A\ :sub:`lane` (um\ :sup:`2`)
-     - from the first synthesis run
+     - 288 to 299
    * - core W x H (um)
-     - from the floorplan run
+     - 97.3 x 136.1
    * - channel C and lane block w x h (um)
-     - from the floorplan run
+     - 18.9, and 39.6 x 37.6
    * - arrangement
-     - from the floorplan run
+     - three rows (lanes 0 and 1 north, lane 2 in the middle, lanes 3 and 4 south)
+
+The channel came out narrower than the plan's 24 to 40 um because a lane synthesized to about 290 um\ :sup:`2`
+of cells, scan flops included, against the plan's larger estimate.
 
 Clock tree and power
 --------------------
@@ -307,14 +310,19 @@ No logic is added to reach a size.
      - ``synth_cells``
      - macros
    * - 3
-     - from the first synthesis run
+     - 26,661
      - 6
    * - 4
-     - from the first synthesis run
+     - 28,964
      - 8
    * - 5
-     - from the first synthesis run
+     - 31,432
      - 10
+
+The counts come from the flow's own synthesis (clock gates inferred, before scan and placement; runs record
+"Synthesized cell count by lane count"). No lane count reaches 48,000, so ``NUM_LANES`` is 5, the nearest,
+and the planned size of the block is corrected to about 31,000 synthesized cells and ten banks. The
+sign-off file keeps the specification's cell bound of 96,000, which the count is well inside.
 
 Throughput
 ----------
