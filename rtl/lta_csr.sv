@@ -115,6 +115,7 @@ module lta_csr
 
   // WRITE HANDSHAKE
   logic        b_pending;                                // write response waiting
+  logic [1:0]  b_code;
   logic        aw_held;                                  // address taken, data awaited
   logic [7:0]  aw_addr;
   logic        w_held;                                   // data taken, address awaited
@@ -214,9 +215,11 @@ module lta_csr
 
   always_ff @(posedge csr_clk) begin
     if (reset || write_go) begin
-      csr_bresp <= reset ? RESP_OKAY : (write_error ? RESP_SLVERR : RESP_OKAY);
+      b_code <= reset ? RESP_OKAY : (write_error ? RESP_SLVERR : RESP_OKAY);
     end
   end
+
+  assign csr_bresp = reset ? RESP_OKAY : b_code;
 
   // CONTROL REGISTER
   always_ff @(posedge csr_clk) begin
@@ -260,6 +263,7 @@ module lta_csr
 
   // READ HANDSHAKE
   logic        r_pending;                                // read response waiting
+  logic [1:0]  r_code;
   logic        ar_take;
   target_t     read_target;
   logic [31:0] read_value;
@@ -317,8 +321,10 @@ module lta_csr
 
   always_ff @(posedge csr_clk) begin
     if (reset || ar_take) begin
-      csr_rresp <= reset ? RESP_OKAY : (read_error ? RESP_SLVERR : RESP_OKAY);
+      r_code <= reset ? RESP_OKAY : (read_error ? RESP_SLVERR : RESP_OKAY);
     end
   end
+
+  assign csr_rresp = reset ? RESP_OKAY : r_code;
 
 endmodule
