@@ -8,7 +8,9 @@ it. No requirement was eased. A second round on the changed plan found S1 to S4.
 
 The tests are the testbench runs (``test=...``), the formal proof of the lane, the model tests under
 ``model/``, our own sign-off scripts and the flow checks. An entry is closed when its test passes in a full
-run. So far only the model tests have been run.
+run. So far the model tests, the lane proof, the ten bench runs, the floorplan check and the early
+sign-off on the placed five-lane design have been run and pass. The sign-off timing, clock and power
+checks named below have not been run yet, since the design is not yet routed.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +77,16 @@ run. So far only the model tests have been run.
        (5,000 um\ :sup:`2` of cells) cannot hold it, and the macros cannot be placed.
      - The arrangement is chosen by a rule from the measured core, and the cell area comes from the first
        synthesis.
-     - floorplan check at the chosen ``NUM_LANES``, placed layout picture
+     - floorplan check at the chosen ``NUM_LANES`` (five lanes placed in three rows, check passes)
+   * - S5
+     - medium
+     - The register port's ready outputs were formed from the register reset synchronizer, a ``clk``
+       flop, so the path to the pins had one ``clk`` period against a 755 ps output budget, about 160 ps
+       inside the block.
+     - The register block keeps its own copy of the synchronized reset, taken at every csr edge, and forces
+       its readies, valids and responses inactive from that copy. Every path to its pins starts on
+       ``csr_clk``. The interface note states the one-csr-edge delay.
+     - ``test=resets`` (reset copy model, transfers at the setting edge), sign-off timing (port budgets), placed layout picture
    * - R8
      - medium
      - A channel of 16 um leaves 403 um\ :sup:`2` of rows after the 2 um halos, against 315 to 700
@@ -145,4 +156,13 @@ run. So far only the model tests have been run.
      - The floorplan script checks both row width and stack height of each arrangement and adds a
        three-row arrangement. Which arrangement is used follows from the measured core at the chosen
        ``NUM_LANES``.
-     - floorplan check at the chosen ``NUM_LANES``
+     - floorplan check at the chosen ``NUM_LANES`` (five lanes placed in three rows, check passes)
+   * - S5
+     - medium
+     - The register port's ready outputs were formed from the register reset synchronizer, a ``clk``
+       flop, so the path to the pins had one ``clk`` period against a 755 ps output budget, about 160 ps
+       inside the block.
+     - The register block keeps its own copy of the synchronized reset, taken at every csr edge, and forces
+       its readies, valids and responses inactive from that copy. Every path to its pins starts on
+       ``csr_clk``. The interface note states the one-csr-edge delay.
+     - ``test=resets`` (reset copy model, transfers at the setting edge), sign-off timing (port budgets)
