@@ -372,6 +372,10 @@ edge is held in its skid register, and ``prod_ready`` stays low until the dump e
 then added in order, and no product is lost or doubled. Their beats are written later than six cycles
 after acceptance. This is the only case in which the latency exceeds six cycles.
 
+The new integration starts when its held swap slot enters the bank, not when it was taken. Its length,
+for the next short-integration test and for the overrun hold, is therefore counted as if its swap slot
+had been taken two cycles before ``prod_ready`` rises at the end of the hold.
+
 Overrun hold
 ------------
 
