@@ -18,13 +18,22 @@ PLATFORM_STAMP := $(WORK_HOME)/stamps/platform.sig
 # over a design setting.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# The run-time platform lists its fill cells in LVT only, but the rows hold
+# SLVT cells too, and the filler placer wants fillers of each flavour
+# (DPL-0050). The SLVT twins of the platform's list are added here, since the
+# platform's setting wins over the design's.
+PLATFORM_FILL = $(shell sed -n '/^export FILL_CELLS *=/,/[^\\]$$/p' flow/platform/tighten.mk | sed 's/export FILL_CELLS *=//; s/\\//g')
+FILL_CELLS = $(PLATFORM_FILL) $(patsubst %_L,%_SL,$(PLATFORM_FILL))
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(NUM_CORES) NUM_LANES=$(NUM_LANES) DONT_USE_CELLS='$(DONT_USE)' $(if $(RTL_FILES),RTL_FILES='$(RTL_FILES)')
+  NUM_CORES=$(NUM_CORES) NUM_LANES=$(NUM_LANES) DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(strip $(FILL_CELLS))' \
+  $(if $(RTL_FILES),RTL_FILES='$(RTL_FILES)')
 
 RTL := $(if $(RTL_FILES),$(RTL_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-.PHONY: platform synth floorplan place ci-flow floorplan-check flow-check cell-counts count-3 count-4 count-5 image clean-flow FORCE
+.PHONY: platform synth floorplan place cts grt route final signoff checks ci-flow floorplan-check flow-check cell-counts \
+  count-3 count-4 count-5 image clean-flow FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -37,18 +46,32 @@ $(1): $(2) FORCE
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp: $$(notdir $$@) inputs changed"; fi
 endef
 
+# flow/config.mk is laid out by stage, so a stage hashes the settings
+# above the section that follows its own, and a change to a later stage's
+# settings leaves it alone.
+settings_before = $(shell sed '/^# $(1)$$/,$$d' flow/config.mk | sha256sum | cut -c1-16)
+
 PLATFORM_INPUTS := $(wildcard flow/platform/*)
-SYNTH_INPUTS := $(RTL) design.json flow/config.mk flow/constraints/func.sdc flow/synth/synth.tcl flow/synth/connect_scan_enable.tcl \
+SYNTH_INPUTS := $(RTL) design.json flow/constraints/func.sdc flow/synth/synth.tcl flow/synth/connect_scan_enable.tcl \
   $(PLATFORM_STAMP)
-FLOORPLAN_INPUTS := $(RESULTS)/1_synth.odb flow/config.mk flow/constraints/func.sdc $(PLATFORM_STAMP) \
+FLOORPLAN_INPUTS := $(RESULTS)/1_synth.odb flow/constraints/func.sdc $(PLATFORM_STAMP) \
   flow/scripts/scan_swap.tcl flow/scripts/macro_placement.tcl flow/scripts/taps.tcl flow/scripts/power_grid.tcl
-PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/constraints/func.sdc $(PLATFORM_STAMP) \
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/constraints/func.sdc $(PLATFORM_STAMP) \
   flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+CTS_INPUTS := $(RESULTS)/3_place.odb flow/constraints/func.sdc $(PLATFORM_STAMP) \
+  flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+GRT_INPUTS := $(RESULTS)/4_cts.odb $(PLATFORM_STAMP)
+ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb $(PLATFORM_STAMP)
+FINAL_INPUTS := $(RESULTS)/5_route.odb flow/config.mk $(PLATFORM_STAMP) flow/scripts/final_timing.tcl
 
 $(eval $(call stamp,$(PLATFORM_STAMP),$(PLATFORM_INPUTS),$(FLOW_HOME)))
-$(eval $(call stamp,$(STAMPS)/synth.sig,$(SYNTH_INPUTS),$(NUM_LANES) $(DONT_USE)))
-$(eval $(call stamp,$(STAMPS)/floorplan.sig,$(FLOORPLAN_INPUTS),$(NUM_LANES)))
-$(eval $(call stamp,$(STAMPS)/place.sig,$(PLACE_INPUTS),$(NUM_LANES)))
+$(eval $(call stamp,$(STAMPS)/synth.sig,$(SYNTH_INPUTS),$(NUM_LANES) $(DONT_USE) $(call settings_before,FLOORPLAN)))
+$(eval $(call stamp,$(STAMPS)/floorplan.sig,$(FLOORPLAN_INPUTS),$(NUM_LANES) $(call settings_before,PLACEMENT)))
+$(eval $(call stamp,$(STAMPS)/place.sig,$(PLACE_INPUTS),$(NUM_LANES) $(call settings_before,CLOCK TREE)))
+$(eval $(call stamp,$(STAMPS)/cts.sig,$(CTS_INPUTS),$(NUM_LANES) $(call settings_before,FINISH)))
+$(eval $(call stamp,$(STAMPS)/grt.sig,$(GRT_INPUTS),$(NUM_LANES) $(call settings_before,FINISH)))
+$(eval $(call stamp,$(STAMPS)/route.sig,$(ROUTE_INPUTS),$(NUM_LANES) $(call settings_before,FINISH)))
+$(eval $(call stamp,$(STAMPS)/final.sig,$(FINAL_INPUTS),$(NUM_LANES)))
 
 # PLATFORM
 platform: $(PLATFORM_DIR)/config.mk
@@ -75,6 +98,41 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sig
 	$(ORFS) do-place
 
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sig
+	$(ORFS) do-cts
+
+# Global routing is a stage of its own, so a run can be judged by its
+# congestion before detailed routing starts.
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sig
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sig
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sig
+	$(ORFS) do-finish do-gds
+	@cat $(REPORTS)/6_final_timing.rpt
+
+# SIGN-OFF
+# Both the sign-off run and the own checks always run, and the target fails
+# if either fails.
+signoff: final
+	status=0; \
+	signoff run signoff/rigaudon_lta.toml --out $(BUILD)/signoff/rigaudon_lta || status=1; \
+	checks/run_all.sh || status=1; \
+	exit $$status
+
+checks: final
+	checks/run_all.sh
+
 # CHECKS
 floorplan-check: place
 	python3 flow/checks/floorplan_check.py --odb $(RESULTS)/3_place.odb --config flow/config.mk \
@@ -88,15 +146,16 @@ flow-check: place
 ci-flow: place flow-check floorplan-check
 
 # PICTURE
+# The routed layout with the M8 and M9 mesh hidden, so the cells and banks
+# show.
 comma := ,
 IMAGE_LEFS := asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeregfile_128x64.lef
-image: place
-	openroad -exit -no_splash -threads 1 <(echo "read_db $(RESULTS)/3_place.odb; write_def $(RESULTS)/3_place.def")
-	klayout -zz -r flow/scripts/layout_image.py -rd layout_def=$(RESULTS)/3_place.def \
+image: final
+	klayout -zz -r flow/scripts/layout_image.py -rd layout_def=$(RESULTS)/6_final.def \
 	  -rd lefs=$(subst $(eval) ,$(comma),$(addprefix $(CURDIR)/$(PLATFORM_DIR)/lef/,$(IMAGE_LEFS))) \
-	  -rd lyp=$(CURDIR)/$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$(WORK_HOME)/placed.png
-	cp $(WORK_HOME)/placed.png runs/placed.png
+	  -rd hide=M8,M9,V7,V8 -rd png=$(WORK_HOME)/layout.png
+	cp $(WORK_HOME)/layout.png runs/layout.png
 
 # LANE COUNT
 # synth_cells counts every cell of the synthesized netlist, macros and ties

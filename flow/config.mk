@@ -61,6 +61,12 @@ export TNS_END_PERCENT = 100
 # CLOCK TREE
 # Port budgets follow the built tree, so the SDC is read again after it and
 # the repair runs from the hook.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+# The bank macro has no layout of its own.
+export GDS_ALLOW_EMPTY = fake.*
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_timing.tcl

@@ -4,6 +4,8 @@
 # east half, so that both ends lie near the scan pins on the north edge.
 # SDFH has only QN, so every link inverts the shifted data.
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set chain_count [llength [get_ports scan_in*]]
 if {$chain_count == 0 || [llength [get_ports scan_out*]] != $chain_count} {
   utl::error FLW 930 "scan stitch: scan_in and scan_out widths differ or are zero"
@@ -43,52 +45,95 @@ proc next_register {net} {
   return NULL
 }
 
-# The resets are the only asynchronous inputs, and each enters a two-flop
-# synchronizer.
-set asynchronous_ports {rst_n rst_csr_n}
-
-proc from_port {net ports} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] in $ports} {
-      return 1
+# Every flop that a net reaches through buffers and inverters, with the pin
+# that it reaches.
+proc flops_fed_by {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
     }
-  }
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set inst [$driver getInst]
-  if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-    foreach term [$inst getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        return [from_port [$term getNet] $ports]
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend found [list $inst [[$term getMTerm] getName]]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[flops_fed_by [$out getNet]]
+        }
       }
     }
   }
-  return 0
+  return $found
 }
 
 # SYNCHRONIZERS
-# A synchronizer's first stage samples a reset pin. Its chain successor is
-# always its second stage, so no chain ends on it or leaves it for another
-# flop.
+# Each reset pin feeds exactly one flop, the first stage of its
+# synchronizer, and the register behind it is the second stage. Product
+# inputs are also caught straight from their pins, so the first stages are
+# found from the reset pins and not from every pin-fed flop. A first stage is
+# always followed by its second stage in a chain and never ends one.
 set follower [dict create]
 set second_stages {}
+set reset_pins {}
+foreach port {rst_n rst_csr_n} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 934 "scan stitch: no net on reset pin $port"
+  }
+  set loads [flops_fed_by [$bterm getNet]]
+  if {[llength $loads] != 1 || [lindex $loads 0 1] ne "D"} {
+    utl::error FLW 935 "scan stitch: reset pin $port reaches [llength $loads] flop pins, not one first stage"
+  }
+  set first [lindex $loads 0 0]
+  set second [next_register [[$first findITerm QN] getNet]]
+  if {$second eq "NULL"} {
+    utl::error FLW 931 "scan stitch: no second stage after [$first getName]"
+  }
+  set prefix [string range [$first getName] 0 [string last . [$first getName]]]
+  if {$prefix eq "" || [string first $prefix [$second getName]] != 0} {
+    utl::error FLW 936 "scan stitch: [$first getName] and [$second getName] are not one synchronizer"
+  }
+  dict set follower [$first getName] $second
+  lappend second_stages [$second getName]
+  lappend reset_pins [sta::find_pin "[$second getName]/QN"]
+  utl::info FLW 937 "scan stitch: synchronizer of $port is [$first getName], [$second getName]"
+}
+
+# RESET FLOPS
+# A second stage holds the sampled pin, so its QN is the active-high reset.
+# With both resets asserted and shift off, a flop that reset initializes sees
+# a constant on D behind an open clock gate. Cell names are no guide here,
+# because synthesis also turns saturating data registers into set and reset
+# flops.
+foreach pin $reset_pins {
+  set_case_analysis 1 $pin
+}
+set_case_analysis 0 [get_ports scan_en]
+set reset_flops [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set data [[$inst findITerm D] getNet]
-  if {$data eq "NULL" || ![from_port $data $asynchronous_ports]} {
+  if {[sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/D"]] eq "X"} {
     continue
   }
-  set second [next_register [[$inst findITerm QN] getNet]]
-  if {$second eq "NULL"} {
-    utl::error FLW 931 "scan stitch: no second stage after [$inst getName]"
+  set clock_driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$clock_driver ne "NULL"} {
+    set gate [$clock_driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]] &&
+        [sta::pin_sim_logic_value [sta::find_pin "[$gate getName]/ENA"]] ne "1"} {
+      continue
+    }
   }
-  dict set follower [$inst getName] $second
-  lappend second_stages [$second getName]
+  dict set reset_flops [$inst getName] 1
 }
+foreach pin $reset_pins {
+  unset_case_analysis $pin
+}
+unset_case_analysis [get_ports scan_en]
+utl::info FLW 939 "scan stitch: [dict size $reset_flops] flops are initialized by reset"
 
 # ORDER BY LOCATION
 set units {}
@@ -100,28 +145,73 @@ foreach inst [$block getInsts] {
   lappend units [list $x $y $inst]
 }
 set units [lsort -integer -index 0 $units]
-set total 0
-foreach unit $units {
-  incr total [expr {[dict exists $follower [[lindex $unit 2] getName]] ? 2 : 1}]
+
+# Cuts the units, in x order, into bands of equal flop counts.
+proc split_bands {units chain_count follower} {
+  set total 0
+  foreach unit $units {
+    incr total [expr {[dict exists $follower [[lindex $unit 2] getName]] ? 2 : 1}]
+  }
+  set bands {}
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set target [expr {($chain + 1) * $total / $chain_count}]
+    set band {}
+    set filled [expr {$chain * $total / $chain_count}]
+    while {$start < [llength $units] && $filled < $target} {
+      set unit [lindex $units $start]
+      lappend band $unit
+      incr filled [expr {[dict exists $follower [[lindex $unit 2] getName]] ? 2 : 1}]
+      incr start
+    }
+    lappend bands $band
+  }
+  return $bands
 }
 
-set chains {}
-set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set target [expr {($chain + 1) * $total / $chain_count}]
-  set band {}
-  set filled [expr {$chain * $total / $chain_count}]
-  while {$start < [llength $units] && $filled < $target} {
-    set unit [lindex $units $start]
-    lappend band $unit
-    incr filled [expr {[dict exists $follower [[lindex $unit 2] getName]] ? 2 : 1}]
-    incr start
+# CHAIN ENDS
+# Each chain ends on the reset flop nearest the north end of its band, so
+# that scan_out is known after reset in functional mode. A data flop has no
+# reset and would leave the pin unknown. Some bands hold only data flops, so
+# the end may come from a neighbouring band, and the bands are cut again
+# without the ends.
+set ends {}
+set end_units {}
+foreach band [split_bands $units $chain_count $follower] {
+  set east [lrange $band [expr {[llength $band] / 2}] end]
+  lassign [lindex [lsort -integer -decreasing -index 1 $east] 0] north_x north_y
+  set best {}
+  foreach unit $units {
+    set name [[lindex $unit 2] getName]
+    if {![dict exists $reset_flops $name] || [lsearch -exact $ends $name] >= 0} {
+      continue
+    }
+    set distance [expr {abs([lindex $unit 0] - $north_x) + abs([lindex $unit 1] - $north_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $unit]
+    }
   }
+  if {$best eq ""} {
+    utl::error FLW 938 "scan stitch: too few flops with a reset to end every chain"
+  }
+  lappend ends [[lindex $best 1 2] getName]
+  lappend end_units [lindex $best 1]
+}
+set units [lmap unit $units {
+  if {[lsearch -exact $ends [[lindex $unit 2] getName]] >= 0} {
+    continue
+  }
+  set unit
+}]
+
+set chains {}
+set chain 0
+foreach band [split_bands $units $chain_count $follower] {
   set half [expr {[llength $band] / 2}]
   set down [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set up [lsort -integer -increasing -index 1 [lrange $band $half end]]
   set order {}
-  foreach unit [concat $down $up] {
+  foreach unit [concat $down $up [list [lindex $end_units $chain]]] {
     set inst [lindex $unit 2]
     lappend order $inst
     if {[dict exists $follower [$inst getName]]} {
@@ -129,17 +219,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   lappend chains $order
+  incr chain
 }
 
 # STITCH
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
   }
+
+  # Port buffers were placed before the chains existed, so each scan input
+  # gets its own here, just inside its pin.
+  set buffer [odb::dbInst_create $block $scan_buffer_master "scan_input_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_input_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $previous
+  set pin_box [$scan_in getBBox]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {[$core yMax] - [$scan_buffer_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+
   foreach inst $order {
     set scan_pin [$inst findITerm SI]
     if {[$scan_pin getNet] ne "NULL"} {
