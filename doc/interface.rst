@@ -374,7 +374,7 @@ after acceptance. This is the only case in which the latency exceeds six cycles.
 
 The new integration starts when its held swap slot enters the bank, not when it was taken. Its length,
 for the next short-integration test and for the overrun hold, is therefore counted as if its swap slot
-had been taken two cycles before ``prod_ready`` rises at the end of the hold.
+had been taken one cycle before the ``clk`` edge at which ``prod_ready`` rises at the end of the hold.
 
 Overrun hold
 ------------

@@ -291,6 +291,66 @@ Static IR drop must stay within 3% per rail with each bank taken as 2.5 mW. The 
 to 4 W/mm\ :sup:`2`, so the grid is dense from the first floorplan. The analysis feeds the grid at points on
 a regular pitch that stands for the chip's bumps, not at every strap.
 
+Power feed
+~~~~~~~~~~
+
+The block is fed from a flip-chip bump array above it. We model each rail's
+bumps on a 40 um square lattice, with the VSS lattice offset by half a pitch in
+x and y from the VDD lattice, so the array is made of staggered rows 20 um apart
+and the nearest VDD and VSS bumps are 28 um apart. Each bump has a 16 um landing
+pad and feeds every M9 strap of its rail under that pad, at both ends and the
+middle of the overlap. The array is centred on the die. ``flow/power/feed_points.py``
+reads the die and the M9 straps from the layout and prints the ``[power]`` table
+that sign-off uses as ``sources``, so the model follows the floorplan.
+
+The pitch follows from the drop budget, not from the bump current:
+
+==========================================  ==============================
+Supply at the sign-off power corner (TT)    0.70 V
+Drop limit, 3% of the supply                21 mV
+Logic power, routed block, TT               26.3 mW
+Banks, 10 x 2.5 mW                          25.0 mW
+Power density over the 13,200 um2 core      3.9 W/mm2
+Current per rail                            73 mA
+Current per bump (1,600 um2 each)           9 mA
+==========================================  ==============================
+
+- M8 and M9 are 0.4 ohm per square, and their 1.6 um straps stand 16.2 um apart
+  per rail, so each of them spreads current at about 4 ohm per square. The
+  drop from a bump to the point between bumps grows with the square of the
+  pitch: at 50 um the static drop was 5.1% on VDD, at 40 um 1.5%.
+- The pad must span the 14.6 um gap between two straps of one rail, so that
+  every bump lands on its rail wherever the array falls. 16 um pads at a 40 um
+  pitch leave 12 um between neighbouring pads, which a micro-bump process
+  allows. At 30 um the pads would nearly touch.
+- About 9 mA per bump is well inside a micro-bump's rating, so the bumps do
+  not limit the pitch.
+
+The estimate was made with OpenROAD's ``analyze_power_grid`` on the routed
+database, with TT Liberty, default switching activity, M8 and M9 at
+0.01 kohm/um (sign-off's value) and the feed points of the table:
+
+==============================  ========  ========
+Case                            VDD       VSS
+==============================  ========  ========
+Banks at 2.5 mW                 1.50%     1.60%
+Every M9 strap fed              1.05%     0.96%
+Array moved by P/4 in x and y   2.18%     2.66%
+Banks at Liberty + 2.5 mW       3.25%     2.95%
+==============================  ========  ========
+
+About two thirds of the drop lies below M9, in the M5 and M6 straps and the
+via stacks down to the rails. It is worst in the lane channels at the top
+corners of the pong banks, whose M5 straps also carry the bank current. The
+rest is spreading in M8 and M9. With the bumps added, the worst VDD cells
+stand along the north edge in the channels of lanes 0 and 1, and the worst VSS
+cells at the east edge, where the M7 to M9 mesh ends 9 um short of the core
+and no VSS bump of the east column lands on a strap. The drop depends on where
+the chip's bump array falls on the block, so the bump plan must keep the array
+centred as modelled.
+
+The figures above are estimates from the first routed run, before the sign-off ``ir`` check.
+
 Sizing
 ------
 
