@@ -34,7 +34,7 @@ check() {
   "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   local summary
-  summary=$(grep -E '^(startup_sim|scan_flush|vt_mix): (PASS|FAIL)' "$log" | tail -1)
+  summary=$(grep -E '^(startup_sim|scan_flush|vt_mix|clock_tree|utilization|rc_correlation|stage_margins): (PASS|FAIL)' "$log" | tail -1)
   names+=("$name")
   if [ "$status" -eq 0 ] && [[ $summary == *": PASS"* ]]; then
     results+=("PASS")
@@ -48,9 +48,11 @@ check() {
 # CHECKS
 check startup_rtl python3 checks/startup_sim/run.py --synth-netlist "$SYNTH_NETLIST"
 check startup_synth python3 checks/startup_sim/run.py --netlist "$SYNTH_NETLIST"
-check scan_flush python3 checks/scan_flush/run.py --odb "$RESULTS/3_place.odb"
+check scan_flush python3 checks/scan_flush/run.py --odb "$LATEST_ODB"
 check startup_placed python3 checks/startup_sim/run.py --netlist "$PLACED_NETLIST"
 check vt_mix python3 checks/vt_mix.py "$LATEST_ODB"
+check clock_tree python3 checks/clock_tree.py "$LATEST_ODB"
+check utilization python3 checks/utilization.py "$LATEST_ODB"
 
 # SUMMARY
 failed=0
