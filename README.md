@@ -8,31 +8,45 @@ by the count, FP32 round to nearest even) as 128-bit records on AXI4-Stream. Reg
 behind a 32-bit AXI4-Lite port on a divide-by-two register clock made inside the block. It is built on
 ASAP7 with OpenROAD-flow-scripts for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/layout.png)
 
-The design is **not signed off**. It is placed at the mission clock; clock tree, routing and the full
-sign-off run are the next work (see Status).
+The design is **not signed off** yet. The first full sign-off run on the routed block passed timing in
+both modes at SS, TT and FF, DRC, LVS, routing, power and IR drop, and failed on items of the sign-off file,
+the testbench and five unbuffered scan outputs, all since mended (runs record "First full sign-off run").
+The next full run is the sign-off candidate.
 
 ## Targets and results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| clock at SS | 943 ps | placed setup WNS +105.7 ps, TNS 0 (ideal clocks) | runs record "Placement at five lanes" | 7951066 |
-| synthesized cells | planned 48,000 | 31,432 at five lanes (26,661 at three, 28,964 at four) | runs record "Synthesized cell count by lane count" | 4b7caa7 |
-| starting utilization | 54% | 54.2% (59% after placement) | placement at five lanes | 7951066 |
-| outline | 1.4 times taller than wide | core 97.3 x 136.1 um | placement at five lanes | 7951066 |
-| products per 1,000 cycles | at least 4,000 | see bench | bench workload run | |
-| records per 1,000 cycles | at least 1,000 | see bench | bench workload run | |
-| SLVT share | at most 32% of instances | 6.1% after placement (four lanes) | own check `checks/vt_mix.py` | 4b7caa7 |
-| early sign-off | PARTIAL | PARTIAL: lock, taps, sdc, constrained, exceptions pass | `signoff run --early` on the five-lane placement | 7951066 |
+| clock at SS, setup | 943 ps, slack >= 0 | +34.9 ps (sign-off, extracted, 5% OCV) | first full sign-off run | dec9db5 |
+| hold at FF | slack >= 0 | +2.8 ps | first full sign-off run | dec9db5 |
+| scan shift at 10 ns | slack >= 0 | setup +447.9 ps, hold +3.0 ps at FF | first full sign-off run | dec9db5 |
+| static IR drop | 3% per rail | 2.01% VDD, 1.70% VSS | first full sign-off run | dec9db5 |
+| DRC, LVS, routing | no marker | 0 beyond the stock rules, LVS clean, 0 router violations | first full sign-off run | dec9db5 |
+| clock-pin slew at TT | 60 ps | 31.4 ps | first full sign-off run | dec9db5 |
+| port registers from the mean | 47.2 ps | 36.9 ps | first full sign-off run | dec9db5 |
+| SLVT share | at most 32% of instances | 6.1% (placement, four lanes) | `checks/vt_mix.py` | 4b7caa7 |
+| starting utilization | 54% | 54.2% (64.6% routed) | placement at five lanes, sign-off | 7951066 |
+| outline | 1.4 times taller than wide | core 97.2 x 135.8 um | first full sign-off run | dec9db5 |
+| synthesized cells | planned 48,000 | 31,274 at five lanes (26,661 at three, 28,964 at four) | lane count record, sign-off `size` | 4b7caa7 |
+| products per 1,000 cycles | at least 4,000 | 5,000 | bench `test=workload` | a168b0a |
+| records per 1,000 cycles | at least 1,000 | 1,000 | bench `test=workload` | a168b0a |
+| coverage | 90% lines and branches | 99.6% lines, 99.4% branches | `signoff --only coverage` | a168b0a |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `signoff --only mutants` | a168b0a |
+| sum written after acceptance | at most 6 cycles | 5 cycles, proved on the lane | `formal/lta_lane` | ff470ed |
+| RC correlation, M2 to M7 | 10% mean error | not yet measured | | |
+| stage margins | 25 ps mean optimism | not yet measured | | |
 
 ## Status
 
 Closed: the specification and reference model, the full RTL at five lanes, the lane proof, the
-testbench, synthesis with clock gating, the floorplan by rule, scan insertion, and placement at 943 ps.
+testbench with coverage and mutants, synthesis with clock gating, the floorplan by rule, scan, clock
+tree, routing, GDS, and a first full sign-off run.
 
-Open: clock tree, routing, GDS, the full sign-off run, static IR drop, the RC and stage-margin
-correlations. Each open item of sign-off stands in `signoff/pending` once the full run has been made.
+Open: the second full sign-off run on the current sources, the RC and stage-margin correlations, and
+the hand-off views beyond GDS. The one surviving control mutant is an extra read of an idle bank whose
+data no output uses (argued in the design review); it stays listed.
 
 ## Building
 
