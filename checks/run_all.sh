@@ -53,6 +53,8 @@ check startup_placed python3 checks/startup_sim/run.py --netlist "$PLACED_NETLIS
 check vt_mix python3 checks/vt_mix.py "$LATEST_ODB"
 check clock_tree python3 checks/clock_tree.py "$LATEST_ODB"
 check utilization python3 checks/utilization.py "$LATEST_ODB"
+check rc_correlation python3 checks/rc_correlation.py
+check stage_margins python3 checks/stage_margins.py
 
 # SUMMARY
 failed=0
