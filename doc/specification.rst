@@ -437,3 +437,10 @@ Our own scripts cover what the command does not measure:
 CI runs the design and bench checks, ``signoff run --early`` on the placed design, the flow through global
 placement, and the floorplan check on every landing. ``make signoff`` rebuilds from a clean checkout to GDS
 and runs everything, outside CI.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 08dd0c0, after the first routed block passed sign-off timing, DRC, LVS and IR
+drop with no RTL finding. A later RTL change needs a reason from a sign-off report, a review finding or a
+failing test, and is recorded with that reason in the design review.

@@ -40,6 +40,9 @@ The next full run is the sign-off candidate.
 
 ## Status
 
+The RTL is frozen at commit 08dd0c0. A later RTL change needs a reason from a sign-off report, a review
+finding or a failing test.
+
 Closed: the specification and reference model, the full RTL at five lanes, the lane proof, the
 testbench with coverage and mutants, synthesis with clock gating, the floorplan by rule, scan, clock
 tree, routing, GDS, and a first full sign-off run.
