@@ -3,34 +3,44 @@ foreach liberty $::env(RC_LIBERTY) {
   read_liberty $liberty
 }
 read_db $::env(RC_ODB)
+read_sdc $::env(RC_SDC)
+source $::env(RC_LAYER_RC)
 set block [ord::get_db_block]
-file mkdir $::env(RC_OUT)
+set dbu [$block getDbUnitsPerMicron]
 
-# ROUTED WIRES
-# The router writes each segment and via as a path of its own, with no
-# junctions or pins in the wire, so connectivity is rebuilt from geometry:
-# segments and vias by their end points, pins by their shapes.
-# The wires are decoded before extraction, which drops the router's patches.
-set out [open $::env(RC_OUT)/wires.txt w]
-puts $out "dbu [$block getDbUnitsPerMicron]"
+# NET SELECTION
+# Clock nets, nets with a non-default rule and nets without exactly one
+# driver are left out. The routed length of each layer comes from the
+# detailed route, and each segment is counted once.
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+set selected {}
+set out [open $::env(RC_OUT)/routed.txt w]
 set decoder [odb::dbWireDecoder]
-set masters [dict create]
 foreach net [$block getNets] {
-  set type [$net getSigType]
-  if {$type ne "SIGNAL" && $type ne "CLOCK"} {
+  if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $clock_nets $name]} {
     continue
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
-  set rule [$net getNonDefaultRule]
-  puts $out "net [$net getName] $type [expr {$rule eq "NULL" ? "-" : [$rule getName]}]"
+  set lengths [dict create]
+  set seen [dict create]
   set points [dict create]
   set last {}
   $decoder begin $wire
   while {1} {
     set op [$decoder next]
+    if {$op == 12} {
+      break
+    }
     switch -- $op {
       0 {
         set layer [[$decoder getLayer] getName]
@@ -42,8 +52,14 @@ foreach net [$block getNets] {
       }
       4 - 5 {
         set point [lrange [$decoder getPoint] 0 1]
-        if {[llength $last]} {
-          puts $out "segment $layer $last $point"
+        if {[llength $last] && $point ne $last} {
+          set key [list $layer {*}[lsort [list $last $point]]]
+          if {![dict exists $seen $key]} {
+            dict set seen $key 1
+            lassign $last x1 y1
+            lassign $point x2 y2
+            dict incr lengths $layer [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+          }
         }
         dict set points [$decoder getJunctionId] $point
         set last $point
@@ -52,49 +68,84 @@ foreach net [$block getNets] {
         set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
         set bottom [[$via getBottomLayer] getName]
         set top [[$via getTopLayer] getName]
-        puts $out "via $bottom $top $last"
         set layer [expr {$layer eq $bottom ? $top : $bottom}]
         dict set points [$decoder getJunctionId] $last
       }
-      12 {
-        break
-      }
     }
   }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    dict set masters [$master getName] 1
-    set shapes {}
-    foreach shape [$iterm getGeometries] {
-      lassign $shape layer rect
-      lappend shapes [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
-    }
-    puts $out "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$master getName] [$iterm getIoType] $shapes"
+  set total 0
+  dict for {layer length} $lengths {
+    incr total $length
   }
-  foreach bterm [$net getBTerms] {
-    set shapes {}
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-    puts $out "port [$bterm getName] - [$bterm getIoType] $shapes"
+  if {$total < $::env(RC_MIN_LENGTH) * $dbu} {
+    continue
   }
+  set sta_net [sta::find_net $name]
+  if {$sta_net eq "" || $sta_net eq "NULL"} {
+    continue
+  }
+  set drivers {}
+  set pins [$sta_net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver] && ![$pin is_hierarchical]} {
+      lappend drivers $pin
+    }
+  }
+  $pins finish
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set driver [lindex $drivers 0]
+  lappend selected $name $sta_net $driver
+  set row "net $name [get_full_name $driver]"
+  dict for {layer length} $lengths {
+    append row " $layer [format %.3f [expr {double($length) / $dbu}]]"
+  }
+  puts $out $row
 }
 close $out
+puts "rc: [expr {[llength $selected] / 3}] nets selected"
 
-# PIN CAPACITANCE
-set out [open $::env(RC_OUT)/pin_caps.txt w]
-foreach master [dict keys $masters] {
-  foreach lib_pin [get_lib_pins -quiet */$master/*] {
-    if {[get_property $lib_pin direction] eq "input"} {
-      puts $out "$master [get_name $lib_pin] [get_property $lib_pin capacitance]"
+# WIRE DELAYS
+# Each load's wire delay is the slow corner's max delay of the wire arc from
+# the driver, the larger of rise and fall, in ps. The net's wire capacitance
+# is written in fF.
+proc write_wire_delays {path} {
+  global selected
+  set scene [sta::cmd_scene]
+  set out [open $path w]
+  foreach {name net driver} $selected {
+    puts $out "net $name [format %.5f [expr {[$net wire_capacitance $scene max] * 1e15}]]"
+    foreach vertex [$driver vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] ne "wire"} {
+          continue
+        }
+        set delay 0.0
+        foreach arc [$edge timing_arcs] {
+          foreach value [$edge arc_delays $arc] {
+            set delay [expr {max($delay, $value)}]
+          }
+        }
+        puts $out "load [get_full_name [[$edge to] pin]] [format %.6f [expr {$delay * 1e12}]]"
+      }
+      $edges finish
     }
   }
+  close $out
 }
-close $out
 
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(RC_OUT)/extracted.spef
+# EXTRACTED
+if {$::env(RC_SPEF) ne ""} {
+  read_spef $::env(RC_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $::env(RC_OUT)/extracted.spef
+  read_spef $::env(RC_OUT)/extracted.spef
+}
+write_wire_delays $::env(RC_OUT)/extracted.txt
+puts "rc: extracted delays written"
