@@ -33,6 +33,5 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts $report [format "clock pin slew at most %.1f ps, slow corner, at %s" $worst_slew $worst_pin]
-puts $report [format "mean clk arrival, slow corner, %.1f ps" [mean_clock_arrival clk slow]]
 close $report
 utl::info FLW 960 "final timing written to $::env(REPORTS_DIR)/6_final_timing.rpt"

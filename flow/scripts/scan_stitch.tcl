@@ -31,7 +31,7 @@ proc next_register {net} {
     if {[string match SDF* $master] && [$term getMTerm] eq [[$inst getMaster] findMTerm D]} {
       return $inst
     }
-    if {[regexp {^(BUF|INV)} $master]} {
+    if {[regexp {^(BUF|HB|INV)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           set found [next_register [$out getNet]]
@@ -57,7 +57,7 @@ proc flops_fed_by {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
       lappend found [list $inst [[$term getMTerm] getName]]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[flops_fed_by [$out getNet]]
@@ -252,9 +252,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The RTL ties scan_out low. Walk back from the pin through its buffers to
-  # the tie, hand the first load of the tie to the chain's last QN, and drop
-  # the tie once it drives nothing.
+  # The RTL ties scan_out low. Walk back from the pin through its port buffer
+  # to the tie, hand the buffer to the chain's last QN, and drop the tie once
+  # it drives nothing.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set net [$scan_out getNet]
   set load_term NULL
@@ -279,8 +279,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   if {$load_term eq "NULL"} {
+    # The tie drove the pin with no port buffer between them, so one is
+    # placed just inside the pin. The chain's last flop also drives logic,
+    # which must not meet the port unbuffered.
+    set buffer [odb::dbInst_create $block $scan_buffer_master "scan_output_buffer_$chain"]
+    set output [odb::dbNet_create $block "scan_output_$chain"]
     $scan_out disconnect
-    $scan_out connect $previous
+    $scan_out connect $output
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    set pin_box [$scan_out getBBox]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+      [expr {[$core yMax] - [$scan_buffer_master getHeight]}]
+    $buffer setPlacementStatus PLACED
   } else {
     $load_term disconnect
     $load_term connect $previous
