@@ -168,3 +168,6 @@ $(foreach lanes,3 4 5,$(eval count-$(lanes): ; $$(MAKE) --no-print-directory syn
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# HAND-OFF VIEWS
+include flow/views/views.mk

@@ -130,24 +130,65 @@ it and must come out of the chip's own share. Each SRAM bank is taken as 2.5 mW 
 Views
 -----
 
+The views are written from the routed block by ``make views`` into ``build/views/`` and read back by
+``make views-check``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 32 50
 
    * - view
-     - content
+     - file
+     - source
    * - GDS
-     - layout with the SRAM macros as the kit's abstracts
+     - ``rigaudon_lta.gds``
+     - final layout, the SRAM macros as the kit's abstracts
    * - LEF
-     - abstract with the pins on their edges, the power mesh and the routing obstructions
-   * - Liberty
-     - timing model at SS, TT and FF; SRAM paths rest on a typical-only view and are estimates
+     - ``rigaudon_lta.lef``
+     - abstract of the routed block, pins on their edges, VDD and VSS
    * - netlist
-     - final Verilog netlist with scan chains and clock tree
+     - ``rigaudon_lta.v``, ``rigaudon_lta_pg.v``
+     - final netlist with scan chains and clock tree; the second keeps supplies and physical cells
    * - SPEF
-     - extracted parasitics of the routed block
+     - ``rigaudon_lta.spef``
+     - OpenRCX extraction of the routed block, one set of rules for every corner
+   * - Liberty
+     - ``rigaudon_lta_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model per corner, each written in a session with only that corner's libraries loaded
    * - SDC
-     - constraints for ``func`` and ``shift``, as used in sign-off
+     - ``rigaudon_lta.sdc``
+     - the block's functional constraints as used in sign-off; the shift constraints stay in
+       ``flow/constraints/shift.sdc``
+
+The models are written without a port driving cell and with the block's clock tree propagated, so every
+clock-to-output and setup figure includes the block's insertion delay (229 to 328 ps at SS). The register
+clock is made inside the block, so the models time the ``csr_*`` pins against ``clk``. The chip's
+constraints must give those paths two ``clk`` periods for setup and one for hold, on the ``clk`` edges that
+``csr_clk_phase`` marks. The SRAM paths rest on a typical-only view at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - SS model, 5 fF load (first routed block)
+     - figure
+     - limit
+   * - ``clk`` to ``prod_ready``
+     - 461 ps
+     - 943 - 613 + insertion
+   * - ``clk`` to ``rec_tvalid``
+     - 445 ps
+     - 943 - 425 + insertion
+   * - ``prod_valid`` setup
+     - -127 ps
+     -
+   * - ``rec_tready`` setup
+     - 45 ps
+     -
+
+The SPEF leaves 510 drivers unannotated when read onto the written netlist, which has not been looked
+into. The hand-off SDC carries ``-reference_pin`` on register clock pins inside the block, so it serves
+with the netlist and not with the Liberty view alone.
 
 The kit set-up scripts, the block's sign-off configuration and the RC correlation and stage-margin records
 are handed over with the views.
