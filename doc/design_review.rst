@@ -9,8 +9,9 @@ it. No requirement was eased. A second round on the changed plan found S1 to S4.
 The tests are the testbench runs (``test=...``), the formal proof of the lane, the model tests under
 ``model/``, our own sign-off scripts and the flow checks. An entry is closed when its test passes in a full
 run. So far the model tests, the lane proof, the ten bench runs, the floorplan check and the early
-sign-off on the placed five-lane design have been run and pass. The sign-off timing, clock and power
-checks named below have not been run yet, since the design is not yet routed.
+sign-off on the placed five-lane design have been run and pass, and a first full sign-off run on the
+routed block passed timing, clocks, electrical rules but one, power and IR drop (runs record "First full
+sign-off run").
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +140,9 @@ checks named below have not been run yet, since the design is not yet routed.
      - With the ``csr_*`` port delays referenced to the gate output, the tree latency after the gate is not
        counted, so a hold miss at the register flops on an AXI4-Lite input path is hidden.
      - The SDC sets the ``csr_*`` delays with ``at_mean_arrival`` against the mean arrival at the register
-       flops, and the flow records one reported input path and one output path. To be confirmed by the
-       timing run.
+       flops, not at the gate output. The first full sign-off run shows it on an input hold path
+       (``csr_wdata[16]``: input delay taken at 291 ps at SS, the flop's clock at 320 ps) and on an
+       output path against the same reference (runs record "First full sign-off run").
      - sign-off timing (port budgets and hold in ``func``)
    * - S3
      - medium

@@ -60,3 +60,16 @@ flop's own clock at 320 ps, so a late register flop is not hidden:
 The power figure carries the banks' own Liberty clock power (about 5.7 mW each) plus the 2.5 mW that the
 specification assigns to each bank, so the IR drop above rests on that sum. The bank's view is typical
 only, so every bank figure is an estimate.
+
+An output path of the register port, timed in a session of our own on the same layout, parasitics and
+functional SDC, shows the output delay taken against the reference register's clock pin, not against
+the divider's gate output:
+
+.. code-block:: text
+
+   Endpoint: csr_rdata[0] (output port clocked by csr_clk)
+     0.3  317.9 ^ csr_rdata[0]$_SDFFCE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+          478.3   data arrival time
+     0.5 2179.3 ^ counter_wr_data[25]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+  -755.0 1420.2   output external delay
+          941.8   slack (MET)
