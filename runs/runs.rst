@@ -1,22 +1,29 @@
 Flow runs
 =========
 
-Every run of the block's flow that was judged, five lanes unless noted, slow corner for setup and fast
-corner for hold. Timing is the flow's own (one SDC with ``scan_en`` free), from placement or global-route
-parasitics, or from the extracted SPEF after routing. Hold is not judged with ideal clocks, so placement
-rows give it for information only. Area is the standard-cell area from the flow's report, with its
-utilization of the core.
+Every judged run of the block's flow at five lanes (the first row at four), at 943 ps. Setup is at the
+slow corner, hold at the fast one, both with the flow's own SDC (``scan_en`` free), on placement or
+global-route parasitics, or on the extracted SPEF with one read per corner after routing. Hold with ideal
+clocks is given for information only. DRC is the router's count, and area is the flow's design area with
+the banks (2,809 um2) included, with its utilization of the core.
 
-========================  ===========  ========  ==========  =========  ========  =====  ================
-run                       stage        WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC    area (um2)
-========================  ===========  ========  ==========  =========  ========  =====  ================
-place_l4 (four lanes)     placement    -80.3     -2,824      not run    not run   not    6,802 (59%)
-place_l5                  placement    +105.4    0           -10.0      not run   not    7,765 (59%)
-scan_chain_ends           placement    +82.2     0           -9.8       not run   not    7,782 (59%)
-cts_divider_latency, 1    clock tree   -31.4     -760        -460.2     not run   not    not recorded
-cts_divider_latency, 2    clock tree   -43.4     -526        stopped    not run   not    not recorded
-cts_divider_latency, 3    clock tree   +64.3     0           +7.4       not run   not    8,517 (65%)
-route_first, global       global rt    +42.4     0           +9.2       0         not    8,532 (65%)
-========================  ===========  ========  ==========  =========  ========  =====  ================
+=======================  ==========  ========  ========  =========  ========  ========  =============
+run                      stage       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC       area (um2)
+=======================  ==========  ========  ========  =========  ========  ========  =============
+place_l4                 placement   -80.3     -2,824    not run    not run   not run   6,802 (59%)
+place_l5                 placement   +105.4    0         -10.0      not run   not run   7,765 (59%)
+scan_chain_ends          placement   +82.2     0         -9.8       not run   not run   7,782 (59%)
+cts_divider_latency 1    CTS         -31.4     -760      -460.2     not run   not run   not recorded
+cts_divider_latency 2    CTS         -43.4     -526      stopped    not run   not run   not recorded
+cts_divider_latency 3    CTS         +64.3     0         +7.4       not run   not run   8,517 (65%)
+route_first              global rt   +42.4     0         +9.2       0         not run   8,532 (65%)
+route_first              GDS         +34.9     0         +0.2       0         0         8,532 (65%)
+route_ports              placement   +71.5     0         not run    not run   not run   7,745 (59%)
+route_ports              CTS         +45.6     0         +8.3       not run   not run   not recorded
+route_ports              global rt   +25.6     0         not run    0         not run   8,507 (64%)
+route_ports              GDS         +19.3     0         +2.2       0         0         8,507 (64%)
+=======================  ==========  ========  ========  =========  ========  ========  =============
 
-The second clock tree run was stopped during repair, and its figures are the repair's last line.
+The second clock tree run was stopped during repair, and its figures are the repair's last line. Sign-off
+on the routed layouts gave +34.9 ps of setup and +2.8 ps of hold (``route_first``) and +19.3 ps and
++1.0 ps (``route_ports``, the current base), with no DRC marker outside the kit's stock rules in either.

@@ -39,8 +39,8 @@ proc first_flop {net} {
 # BANK CLOCKS ON THE LANE TREES
 # Each bank's rclk and wclk take one strong buffer whose input sits on the
 # net that feeds the nearest clock gate of the bank's own lane. The buffer
-# stands in for the gate and its branch, so the bank is clocked with the lane
-# flops that drive it, a little ahead of them, which eases hold at its inputs.
+# stands in for the gate and its branch, so the bank is clocked close to the
+# lane flops that drive it.
 set lane_gates [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
