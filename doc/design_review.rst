@@ -168,3 +168,13 @@ sign-off run").
        its readies, valids and responses inactive from that copy. Every path to its pins starts on
        ``csr_clk``. The interface note states the one-csr-edge delay.
      - ``test=resets`` (reset copy model, transfers at the setting edge), sign-off timing (port budgets)
+
+Surviving mutant
+----------------
+
+One control mutant survives the testbench: ``pipe_read`` of lane 0's ping bank stuck at 1 (``lta_lane``,
+bank port select). It adds a read of bank 0 at an edge where a beat issues to bank 1 and no drain reads
+bank 0. Bank 0's read data is used only one edge later, by the read register when the issuing beat went
+to bank 0, or by the drain register when the drain read bank 0. In both cases bank 0 was read at that edge
+with the same enable and cell in both designs, so the extra read is never seen at the ports. We keep it
+listed rather than proved, since the sign-off's mutant analysis left it undecided.

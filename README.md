@@ -10,33 +10,36 @@ ASAP7 with OpenROAD-flow-scripts for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off** yet. The first full sign-off run on the routed block passed timing in
-both modes at SS, TT and FF, DRC, LVS, routing, power and IR drop, and failed on items of the sign-off file,
-the testbench and five unbuffered scan outputs, all since mended (runs record "First full sign-off run").
-The next full run is the sign-off candidate.
+The design is **not signed off**. The recorded sign-off run on the routed block (runs record "Recorded
+sign-off run") is OPEN: every check passes but the static IR drop on VDD, 3.19% against 3%, which stands in
+`signoff/pending` with its causes. Of the project's own checks, the RC correlation misses its target and
+is listed there too.
 
 ## Targets and results
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| clock at SS, setup | 943 ps, slack >= 0 | +34.9 ps (sign-off, extracted, 5% OCV) | first full sign-off run | dec9db5 |
-| hold at FF | slack >= 0 | +2.8 ps | first full sign-off run | dec9db5 |
-| scan shift at 10 ns | slack >= 0 | setup +447.9 ps, hold +3.0 ps at FF | first full sign-off run | dec9db5 |
-| static IR drop | 3% per rail | 2.01% VDD, 1.70% VSS | first full sign-off run | dec9db5 |
-| DRC, LVS, routing | no marker | 0 beyond the stock rules, LVS clean, 0 router violations | first full sign-off run | dec9db5 |
-| clock-pin slew at TT | 60 ps | 31.4 ps | first full sign-off run | dec9db5 |
-| port registers from the mean | 47.2 ps | 36.9 ps | first full sign-off run | dec9db5 |
-| SLVT share | at most 32% of instances | 6.1% (placement, four lanes) | `checks/vt_mix.py` | 4b7caa7 |
-| starting utilization | 54% | 54.2% (64.6% routed) | placement at five lanes, sign-off | 7951066 |
-| outline | 1.4 times taller than wide | core 97.2 x 135.8 um | first full sign-off run | dec9db5 |
-| synthesized cells | planned 48,000 | 31,274 at five lanes (26,661 at three, 28,964 at four) | lane count record, sign-off `size` | 4b7caa7 |
-| products per 1,000 cycles | at least 4,000 | 5,000 | bench `test=workload` | a168b0a |
-| records per 1,000 cycles | at least 1,000 | 1,000 | bench `test=workload` | a168b0a |
-| coverage | 90% lines and branches | 99.6% lines, 99.4% branches | `signoff --only coverage` | a168b0a |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `signoff --only mutants` | a168b0a |
-| sum written after acceptance | at most 6 cycles | 5 cycles, proved on the lane | `formal/lta_lane` | ff470ed |
-| RC correlation, M2 to M7 | 10% mean error | not yet measured | | |
-| stage margins | 25 ps mean optimism | not yet measured | | |
+Figures from sign-off are from the recorded run on the sources of commit c2ba3b0 unless the row says
+otherwise.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| setup at SS, 943 ps | slack >= 0 | +19.3 ps (extracted, 5% OCV) | sign-off `slack` |
+| hold at FF | slack >= 0 | +1.0 ps | sign-off `slack` |
+| scan shift at 10 ns | slack >= 0 | passes at SS, TT, FF | sign-off `slack` |
+| static IR drop | 3% per rail | **3.19% VDD (open)**, VSS passes | sign-off `ir`, bumps on a 40 um pitch |
+| DRC, LVS, routing | no marker | 0 beyond the stock rules, LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+| clock-pin slew at TT | 60 ps | 33.6 ps | sign-off `clocks` |
+| port registers from the mean | 47.2 ps | 34.3 ps | sign-off `clocks` |
+| products per 1,000 cycles | at least 4,000 | 5,000 | bench `test=workload` |
+| records per 1,000 cycles | at least 1,000 | 1,000 | bench `test=workload` |
+| coverage | 90% lines and branches | 99.6% lines, 99.4% branches | sign-off `coverage` (commit a168b0a) |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | sign-off `mutants` |
+| synthesized cells | planned 48,000 | 31,274 at five lanes (26,661 at three, 28,964 at four) | sign-off `size`, runs record on lane count |
+| starting utilization | 54% | 54.2% (64.4% routed) | placement record, sign-off `placement` |
+| outline | 1.4 times taller than wide | core 97.2 x 135.8 um | sign-off `placement` |
+| SLVT share | at most 32% of instances | 6.1% (placement, four lanes) | `checks/vt_mix.py` (commit 4b7caa7) |
+| sum written after acceptance | at most 6 cycles | 5 cycles, proved on the lane | `formal/lta_lane` |
+| RC correlation, M2 to M7 | 10% mean error | **13.0% to 22.8% mean absolute error (open)**, signed mean within 6% | `checks/rc_correlation.py`, first routed block |
+| stage margins | 25 ps mean optimism | placement -2.3, tree -4.9, global route -12.4 ps after margins of 80, 10 and 0 ps | `checks/stage_margins.py`, first routed block |
 
 ## Status
 
@@ -45,11 +48,22 @@ finding or a failing test.
 
 Closed: the specification and reference model, the full RTL at five lanes, the lane proof, the
 testbench with coverage and mutants, synthesis with clock gating, the floorplan by rule, scan, clock
-tree, routing, GDS, and a first full sign-off run.
+tree, routing, GDS, the hand-off views (`make views`), and every sign-off check but one.
 
-Open: the second full sign-off run on the current sources, the RC and stage-margin correlations, and
-the hand-off views beyond GDS. The one surviving control mutant is an extra read of an idle bank whose
-data no output uses (argued in the design review); it stays listed.
+Open:
+
+- Static IR drop on VDD (3.19%). Each bank's current enters through only two M5 straps of the core grid.
+  Also, the locked `macro_mw` is added to the bank view's own clock-pin power, so sign-off counts each bank
+  as about 8.3 mW where the requirements take it as 2.5 mW; we list that as a limit that misstates the
+  requirement.
+- RC correlation: one R and C per layer cannot follow the net-to-net scatter between the global-route
+  estimate and the extracted wire (two attempts, see `flow/rc/README.rst`).
+- Stage margins were set from the same routed run that judges them, so the next run is their first
+  independent test.
+- Thin hold margin at FF (+1.0 ps) and 6,420 hold buffers, most on scan links between flops on different
+  gated branches.
+- One surviving control mutant, an extra read of an idle bank whose data no output uses (argued in the design
+  review).
 
 ## Building
 
@@ -64,6 +78,7 @@ nothing of it is kept in this repository.
 | `make synth`, `make floorplan`, `make place` | flow stages; a stage reruns when the content of its inputs changes |
 | `make ci-flow` | the flow through placement with the floorplan and constraint checks |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the own checks |
+| `make views`, `make views-check` | the hand-off views (LEF, netlists, SPEF, SDC, Liberty per corner) and their read-back |
 
 ## Contents
 
