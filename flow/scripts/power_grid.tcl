@@ -27,8 +27,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANKS
-# The bank supply pins are M4 bars across the macro, reached from the M5
-# straps that run over it.
+# The bank supply pins are M4 bars across the macro. The two core M5 straps
+# that cross a bank are too few for its current, so each bank gets its own
+# M5 straps at a fifth of the core pitch, joined to the bars and to M6.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
