@@ -10,25 +10,23 @@ ASAP7 with OpenROAD-flow-scripts for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**. The recorded sign-off run on the routed block (runs record "Recorded
-sign-off run") is OPEN: every check passes but the static IR drop on VDD, 3.19% against 3%, which stands in
-`signoff/pending` with its causes. Of the project's own checks, the RC correlation misses its target and
-is listed there too.
+The design is **not signed off**. The recorded sign-off run on the routed block gives **SIGNOFF PASS**
+(runs record "Recorded sign-off run"), but one of the project's own checks, the RC correlation, misses
+its target and stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures from sign-off are from the recorded run on the sources of commit c2ba3b0 unless the row says
-otherwise.
+Sign-off figures are from the recorded run on the sources of commit 5c529ec unless the row says otherwise.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 943 ps | slack >= 0 | +19.3 ps (extracted, 5% OCV) | sign-off `slack` |
-| hold at FF | slack >= 0 | +1.0 ps | sign-off `slack` |
-| scan shift at 10 ns | slack >= 0 | passes at SS, TT, FF | sign-off `slack` |
-| static IR drop | 3% per rail | **3.19% VDD (open)**, VSS passes | sign-off `ir`, bumps on a 40 um pitch |
+| setup at SS, 943 ps | slack >= 0 | +42.8 ps (extracted, 5% OCV) | sign-off `slack` |
+| hold at FF | slack >= 0 | +2.8 ps | sign-off `slack` |
+| scan shift at 10 ns | slack >= 0 | setup +451.0 ps, hold +2.8 ps | sign-off `slack` |
+| static IR drop | 3% per rail | 2.63% VDD, 2.54% VSS | sign-off `ir`, bumps on a 40 um pitch |
 | DRC, LVS, routing | no marker | 0 beyond the stock rules, LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
-| clock-pin slew at TT | 60 ps | 33.6 ps | sign-off `clocks` |
-| port registers from the mean | 47.2 ps | 34.3 ps | sign-off `clocks` |
+| clock-pin slew at TT | 60 ps | 34.1 ps | sign-off `clocks` |
+| port registers from the mean | 47.2 ps | 32.3 ps | sign-off `clocks` |
 | products per 1,000 cycles | at least 4,000 | 5,000 | bench `test=workload` |
 | records per 1,000 cycles | at least 1,000 | 1,000 | bench `test=workload` |
 | coverage | 90% lines and branches | 99.6% lines, 99.4% branches | sign-off `coverage` (commit a168b0a) |
@@ -36,10 +34,10 @@ otherwise.
 | synthesized cells | planned 48,000 | 31,274 at five lanes (26,661 at three, 28,964 at four) | sign-off `size`, runs record on lane count |
 | starting utilization | 54% | 54.2% (64.4% routed) | placement record, sign-off `placement` |
 | outline | 1.4 times taller than wide | core 97.2 x 135.8 um | sign-off `placement` |
-| SLVT share | at most 32% of instances | 6.1% (placement, four lanes) | `checks/vt_mix.py` (commit 4b7caa7) |
+| SLVT share | at most 32% of instances | 4.9% of 39,385 | `checks/vt_mix.py`, clean-checkout run (commit b459b32) |
 | sum written after acceptance | at most 6 cycles | 5 cycles, proved on the lane | `formal/lta_lane` |
-| RC correlation, M2 to M7 | 10% mean error | **13.0% to 22.8% mean absolute error (open)**, signed mean within 6% | `checks/rc_correlation.py`, first routed block |
-| stage margins | 25 ps mean optimism | placement -2.3, tree -4.9, global route -12.4 ps after margins of 80, 10 and 0 ps | `checks/stage_margins.py`, first routed block |
+| RC correlation, M2 to M7 | 10% mean error | **13.6% to 30.2% mean absolute error (open)**; 13.0% to 22.8% with fitted values | `checks/rc_correlation.py`, clean-checkout run |
+| stage margins | 25 ps mean optimism | placement -1.4, tree -2.5, global route -11.0 ps after margins of 80, 10 and 0 ps | `checks/stage_margins.py`, clean-checkout run |
 
 ## Status
 
@@ -48,22 +46,23 @@ finding or a failing test.
 
 Closed: the specification and reference model, the full RTL at five lanes, the lane proof, the
 testbench with coverage and mutants, synthesis with clock gating, the floorplan by rule, scan, clock
-tree, routing, GDS, the hand-off views (`make views`), and every sign-off check but one.
+tree, routing, GDS, the hand-off views (`make views`), and every check of the sign-off command.
 
 Open:
 
-- Static IR drop on VDD (3.19%). Each bank's current enters through only two M5 straps of the core grid.
-  Also, the locked `macro_mw` is added to the bank view's own clock-pin power, so sign-off counts each bank
-  as about 8.3 mW where the requirements take it as 2.5 mW; we list that as a limit that misstates the
-  requirement.
 - RC correlation: one R and C per layer cannot follow the net-to-net scatter between the global-route
-  estimate and the extracted wire (two attempts, see `flow/rc/README.rst`).
-- Stage margins were set from the same routed run that judges them, so the next run is their first
+  estimate and the extracted wire (two attempts, see `flow/rc/README.rst`). The fitted values are not yet
+  used by the flow.
+- Sign-off counts each bank at its view's own clock-pin power plus the locked 2.5 mW, about 8.3 mW, where
+  the requirements take a bank as 2.5 mW. The IR drop passes even so, with 2.6 mV of margin on VDD.
+- Stage margins were set from a routed run that also judges them, so the next run is their first
   independent test.
-- Thin hold margin at FF (+1.0 ps) and 6,420 hold buffers, most on scan links between flops on different
-  gated branches.
-- One surviving control mutant, an extra read of an idle bank whose data no output uses (argued in the design
-  review).
+- Thin hold margin at FF (+2.8 ps) and about 6,400 hold buffers, most on scan links between flops on
+  different gated branches.
+- One surviving control mutant, an extra read of an idle bank whose data no output uses (argued in the
+  design review).
+- The four-state start-up check runs on the synthesized netlist in place of the RTL, because Icarus stops at
+  a member select in `lta_normalizer`.
 
 ## Building
 
