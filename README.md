@@ -16,7 +16,9 @@ its target and stands in `signoff/pending`.
 
 ## Targets and results
 
-Sign-off figures are from the recorded run on the sources of commit 5c529ec unless the row says otherwise.
+Figures are from the recorded sign-off run and the own checks on the same layout (sources of commit
+5c529ec, runs records "Recorded sign-off run" and "Own checks on the recorded layout") unless the row
+says otherwise.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -34,10 +36,10 @@ Sign-off figures are from the recorded run on the sources of commit 5c529ec unle
 | synthesized cells | planned 48,000 | 31,274 at five lanes (26,661 at three, 28,964 at four) | sign-off `size`, runs record on lane count |
 | starting utilization | 54% | 54.2% (64.4% routed) | placement record, sign-off `placement` |
 | outline | 1.4 times taller than wide | core 97.2 x 135.8 um | sign-off `placement` |
-| SLVT share | at most 32% of instances | 4.9% of 39,385 | `checks/vt_mix.py`, clean-checkout run (commit b459b32) |
+| SLVT share | at most 32% of instances | 5.0% of 39,295 | `checks/vt_mix.py` |
 | sum written after acceptance | at most 6 cycles | 5 cycles, proved on the lane | `formal/lta_lane` |
-| RC correlation, M2 to M7 | 10% mean error | **13.6% to 30.2% mean absolute error (open)**; 13.0% to 22.8% with fitted values | `checks/rc_correlation.py`, clean-checkout run |
-| stage margins | 25 ps mean optimism | placement -1.4, tree -2.5, global route -11.0 ps after margins of 80, 10 and 0 ps | `checks/stage_margins.py`, clean-checkout run |
+| RC correlation, M2 to M7 | 10% mean error | **12.6% to 26.3% mean absolute error (open)**; 13.0% to 22.8% with fitted values on the first routed block | `checks/rc_correlation.py` |
+| stage margins | 25 ps mean optimism | placement -6.0, tree +1.6, global route -8.0 ps after margins of 80, 10 and 0 ps | `checks/stage_margins.py` |
 
 ## Status
 
@@ -55,8 +57,8 @@ Open:
   used by the flow.
 - Sign-off counts each bank at its view's own clock-pin power plus the locked 2.5 mW, about 8.3 mW, where
   the requirements take a bank as 2.5 mW. The IR drop passes even so, with 2.6 mV of margin on VDD.
-- Stage margins were set from a routed run that also judges them, so the next run is their first
-  independent test.
+- Stage margins were derived from the first routed block; the recorded layout is the only other run
+  that has judged them.
 - Thin hold margin at FF (+2.8 ps) and about 6,400 hold buffers, most on scan links between flops on
   different gated branches.
 - One surviving control mutant, an extra read of an idle bank whose data no output uses (argued in the
