@@ -36,7 +36,7 @@ step top_smoke bash tests/top_smoke/run.sh
 step lane_proof sby -f -j 2 --prefix build/ci/formal_lane/lta_lane formal/lta_lane/lta_lane.sby
 
 # SIGN-OFF ON THE SOURCES
-step signoff_function signoff run signoff/rigaudon_lta.toml --only lock,design,bench,mutants --out build/ci/signoff_function -j 8
+step signoff_function signoff run signoff/rigaudon_lta.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_function -j 8
 
 # FLOW THROUGH PLACEMENT
 step flow make ci-flow
