@@ -187,23 +187,30 @@ module lta_lane
   // FORWARD SELECT
   // The compares run in S2 against the stages that will sit one, two and three
   // places ahead in S3, so the add stage sees a registered one-hot select.
+  // The select is registered once per field (real, imaginary, count), so each
+  // copy drives only its own operand bits and can be placed beside them. The
+  // synthesis script keeps the copies from being merged.
+  localparam int FIELDS = 3;  // real, imaginary, count
+
   logic hit_one;
   logic hit_two;
   logic hit_three;
-  logic take_accumulate;
-  logic take_write;
-  logic take_history;
-  logic take_read;
+  logic [FIELDS-1:0] take_accumulate;
+  logic [FIELDS-1:0] take_write;
+  logic [FIELDS-1:0] take_history;
+  logic [FIELDS-1:0] take_read;
 
   assign hit_one   = add_valid & add_bank == fetch_bank & add_cell == fetch_cell;
   assign hit_two   = accumulate_valid & accumulate_bank == fetch_bank & accumulate_cell == fetch_cell;
   assign hit_three = write_valid & write_bank == fetch_bank & write_cell == fetch_cell;
 
-  always_ff @(posedge clk) begin
-    take_accumulate <= hit_one;
-    take_write      <= ~hit_one & hit_two;
-    take_history    <= ~hit_one & ~hit_two & hit_three;
-    take_read       <= ~hit_one & ~hit_two & ~hit_three;
+  for (genvar field = 0; field < FIELDS; field++) begin : g_select
+    always_ff @(posedge clk) begin
+      take_accumulate[field] <= hit_one;
+      take_write[field]      <= ~hit_one & hit_two;
+      take_history[field]    <= ~hit_one & ~hit_two & hit_three;
+      take_read[field]       <= ~hit_one & ~hit_two & ~hit_three;
+    end
   end
 
   // ACCUMULATE LOOP
@@ -218,10 +225,15 @@ module lta_lane
   logic signed [SUM_BITS-1:0]   next_im;
   logic [COUNT_BITS-1:0]        next_count;
 
-  assign operand = ({WORD_BITS{take_accumulate}} & accumulate_data)
-                 | ({WORD_BITS{take_write}} & write_data)
-                 | ({WORD_BITS{take_history}} & history_data)
-                 | ({WORD_BITS{take_read}} & read_data);
+  for (genvar field = 0; field < FIELDS; field++) begin : g_operand
+    localparam int LOW = field == 0 ? COUNT_BITS + SUM_BITS : field == 1 ? COUNT_BITS : 0;
+    localparam int WIDTH = field == 2 ? COUNT_BITS : SUM_BITS;
+
+    assign operand[LOW +: WIDTH] = ({WIDTH{take_accumulate[field]}} & accumulate_data[LOW +: WIDTH])
+                                 | ({WIDTH{take_write[field]}} & write_data[LOW +: WIDTH])
+                                 | ({WIDTH{take_history[field]}} & history_data[LOW +: WIDTH])
+                                 | ({WIDTH{take_read[field]}} & read_data[LOW +: WIDTH]);
+  end
 
   assign operand_re    = operand[WORD_BITS-1 -: SUM_BITS];
   assign operand_im    = operand[COUNT_BITS +: SUM_BITS];

@@ -2,6 +2,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# FORWARD SELECT COPIES
+# The lane registers its forward select once per field so that no copy drives
+# all 64 operand bits. The copies share their input, so they are marked keep
+# here, ahead of the first opt_merge, which would fold them back into one.
+yosys proc
+setattr -set keep 1 w:*take_* {%ci1:+$dff[Q]} {t:$dff} %i
+tee -o $::env(REPORTS_DIR)/synth_select_copies.txt select -count a:keep {t:$dff} %i
+
 # COARSE SYNTHESIS
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
