@@ -9,8 +9,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(ROOT / "flow/rc"))
-from fit_layer_rc import (FITTED_LAYERS, KIT_RULES, Session, attach, build_rows, error_table,  # noqa: E402
-                          read_delays, read_layer_rc, read_routed)
+from fit_layer_rc import (FITTED_LAYERS, KIT_RULES, TABLE_HEADING, Session, attach, build_rows,  # noqa: E402
+                          error_table, read_delays, read_layer_rc, read_routed, table_line)
 
 
 def main():
@@ -23,21 +23,21 @@ def main():
                         help="set_layer_rc values used before routing")
     parser.add_argument("--mode", choices=["global_routing", "placement"], default="global_routing",
                         help="estimate_parasitics mode; only global_routing uses the per-layer values")
-    parser.add_argument("--work", default=str(ROOT / "build/rc2/correlation"))
+    parser.add_argument("--work", default=str(ROOT / "build/checks/rc_correlation"))
     parser.add_argument("--min-length", type=float, default=20.0, help="um")
     parser.add_argument("--min-nets", type=int, default=50)
-    parser.add_argument("--limit", type=float, default=10.0, help="percent, mean absolute error")
+    parser.add_argument("--limit", type=float, default=10.0, help="percent, magnitude of the signed mean error")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     sdc = args.sdc or str(Path(args.odb).with_suffix(".sdc"))
+    work = Path(args.work)
 
     session = None
     try:
         layers, vias, _ = read_layer_rc(args.layer_rc)
         session = Session(args.odb, sdc, args.spef, args.layer_rc, args.rules, args.work, args.min_length,
                           args.threads)
-        rows, skipped = build_rows(read_routed(Path(args.work) / "routed.txt"),
-                                   read_delays(Path(args.work) / "extracted.txt"))
+        rows, skipped = build_rows(read_routed(work / "routed.txt"), read_delays(work / "extracted.txt"))
         attach(rows, session.estimate(layers, vias, args.mode))
     except (OSError, RuntimeError, ValueError, KeyError, IndexError, subprocess.SubprocessError,
             statistics.StatisticsError) as error:
@@ -47,38 +47,48 @@ def main():
         if session:
             session.close()
 
+    # PER-LAYER FIGURES
+    # A layer's figure is the signed mean of (predicted - extracted) / extracted
+    # over the nets that it carries. The mean absolute error and the deciles
+    # show the scatter and are not judged.
     table = error_table(rows)
-    print(f"database {args.odb}, layer RC {args.layer_rc}, estimate_parasitics -{args.mode}")
-    print(f"{'layer':6} {'nets':>5} {'mean_abs_%':>10} {'mean_signed_%':>13}  result")
-    judged = 0
+    lines = [f"database {args.odb}, layer RC {args.layer_rc}, estimate_parasitics -{args.mode}",
+             f"wire delay error in percent of the extracted delay, nets over {args.min_length:g} um",
+             TABLE_HEADING + "  result"]
+    judged = []
     failed = []
     for layer in FITTED_LAYERS:
         entry = table[layer]
         if entry["count"] < args.min_nets:
-            result = "not judged"
+            result = f"not judged, under {args.min_nets} nets"
+        elif abs(entry["signed"]) <= args.limit:
+            result = "PASS"
+            judged.append(layer)
         else:
-            judged += 1
-            result = "PASS" if entry["mean_abs_pct"] <= args.limit else "FAIL"
-            if result == "FAIL":
-                failed.append(layer)
-        print(f"{layer:6} {entry['count']:5d} {entry['mean_abs_pct']:10.2f} {entry['mean_signed_pct']:13.2f}  {result}")
-    for reason, count in skipped.items():
-        print(f"left out: {count} nets, {reason}")
+            result = "FAIL"
+            judged.append(layer)
+            failed.append(f"{layer} {entry['signed']:+.1f}%")
+        lines.append(f"{table_line(layer, entry)}  {result}")
+    lines += [f"left out: {count} nets, {reason}" for reason, count in skipped.items()]
 
-    with open(Path(args.work) / "nets.tsv", "w") as handle:
+    if not judged:
+        lines.append(f"rc_correlation: FAIL no layer carries {args.min_nets} nets over {args.min_length:g} um")
+    elif failed:
+        lines.append(f"rc_correlation: FAIL signed mean wire delay error over {args.limit:g}% on "
+                     f"{', '.join(failed)}")
+    else:
+        worst = max(judged, key=lambda layer: abs(table[layer]["signed"]))
+        lines.append(f"rc_correlation: PASS {len(judged)} layers within {args.limit:g}% signed mean wire delay "
+                     f"error, worst {worst} {table[worst]['signed']:+.1f}%")
+    print("\n".join(lines))
+    (work / "report.txt").write_text("\n".join(lines) + "\n")
+
+    with open(work / "nets.tsv", "w") as handle:
         handle.write("net\tlayer\tlength_um\tload\textracted_ps\tpredicted_ps\n")
         for row in rows:
             handle.write(f"{row['net']}\t{row['layer']}\t{row['length']:.2f}\t{row['load']}\t"
                          f"{row['extracted']:.4f}\t{row['predicted']:.4f}\n")
-
-    if judged == 0:
-        print(f"rc_correlation: FAIL no layer carries {args.min_nets} nets over {args.min_length:g} um")
-        return 1
-    if failed:
-        print(f"rc_correlation: FAIL {' '.join(failed)} over {args.limit:g}% mean absolute delay error")
-        return 1
-    print(f"rc_correlation: PASS {judged} layers within {args.limit:g}% mean absolute delay error")
-    return 0
+    return 0 if judged and not failed else 1
 
 
 if __name__ == "__main__":

@@ -16,17 +16,18 @@ set clock_nets [dict create]
 foreach net [sta::find_all_clk_nets] {
   dict set clock_nets [$net getName] 1
 }
+set totals [dict create]
+set net_counts [dict create clock 0 signal 0]
 set selected {}
 set out [open $::env(RC_OUT)/routed.txt w]
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+  set type [$net getSigType]
+  if {$type eq "POWER" || $type eq "GROUND"} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $clock_nets $name]} {
-    continue
-  }
+  set kind [expr {$type eq "CLOCK" || [dict exists $clock_nets $name] ? "clock" : "signal"}]
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
@@ -76,6 +77,11 @@ foreach net [$block getNets] {
   set total 0
   dict for {layer length} $lengths {
     incr total $length
+    dict incr totals [list $kind $layer] $length
+  }
+  dict incr net_counts $kind
+  if {$kind eq "clock" || $type ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
   }
   if {$total < $::env(RC_MIN_LENGTH) * $dbu} {
     continue
@@ -106,6 +112,18 @@ foreach net [$block getNets] {
 }
 close $out
 puts "rc: [expr {[llength $selected] / 3}] nets selected"
+
+# LENGTH PER LAYER
+# Routed length of every clock and every other signal net, for the averaged
+# wire estimates.
+set out [open $::env(RC_OUT)/layer_length.txt w]
+dict for {kind count} $net_counts {
+  puts $out "nets $kind $count"
+}
+dict for {key length} $totals {
+  puts $out "length [join $key] [format %.3f [expr {double($length) / $dbu}]]"
+}
+close $out
 
 # WIRE DELAYS
 # Each load's wire delay is the slow corner's max delay of the wire arc from
