@@ -51,24 +51,29 @@ endef
 # settings leaves it alone.
 settings_before = $(shell sed '/^# $(1)$$/,$$d' flow/config.mk | sha256sum | cut -c1-16)
 
+# Synthesis reads neither the wire RC nor the routing layers, so a new RC
+# fit starts the flow at the floorplan.
 PLATFORM_INPUTS := $(wildcard flow/platform/*)
+PLATFORM_SYNTH_INPUTS := $(filter-out flow/platform/layer_rc.tcl flow/platform/routing_layers.tcl,$(PLATFORM_INPUTS))
 SYNTH_INPUTS := $(RTL) design.json flow/constraints/func.sdc flow/synth/synth.tcl flow/synth/connect_scan_enable.tcl \
-  $(PLATFORM_STAMP)
+  $(PLATFORM_SYNTH_INPUTS)
 FLOORPLAN_INPUTS := $(RESULTS)/1_synth.odb flow/constraints/func.sdc $(PLATFORM_STAMP) \
   flow/scripts/scan_swap.tcl flow/scripts/macro_placement.tcl flow/scripts/taps.tcl flow/scripts/power_grid.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/constraints/func.sdc $(PLATFORM_STAMP) \
-  flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+  flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/stage_margin.tcl \
+  flow/rc/stage_margins.toml
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/constraints/func.sdc $(PLATFORM_STAMP) \
-  flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
-GRT_INPUTS := $(RESULTS)/4_cts.odb $(PLATFORM_STAMP)
+  flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/stage_margin.tcl flow/rc/stage_margins.toml
+GRT_INPUTS := $(RESULTS)/4_cts.odb $(PLATFORM_STAMP) flow/scripts/pre_global_route.tcl flow/scripts/stage_margin.tcl \
+  flow/rc/stage_margins.toml
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb $(PLATFORM_STAMP)
 FINAL_INPUTS := $(RESULTS)/5_route.odb flow/config.mk $(PLATFORM_STAMP) flow/scripts/final_timing.tcl
 
 $(eval $(call stamp,$(PLATFORM_STAMP),$(PLATFORM_INPUTS),$(FLOW_HOME)))
-$(eval $(call stamp,$(STAMPS)/synth.sig,$(SYNTH_INPUTS),$(NUM_LANES) $(DONT_USE) $(call settings_before,FLOORPLAN)))
+$(eval $(call stamp,$(STAMPS)/synth.sig,$(SYNTH_INPUTS),$(NUM_LANES) $(DONT_USE) $(FLOW_HOME) $(call settings_before,FLOORPLAN)))
 $(eval $(call stamp,$(STAMPS)/floorplan.sig,$(FLOORPLAN_INPUTS),$(NUM_LANES) $(call settings_before,PLACEMENT)))
 $(eval $(call stamp,$(STAMPS)/place.sig,$(PLACE_INPUTS),$(NUM_LANES) $(call settings_before,CLOCK TREE)))
-$(eval $(call stamp,$(STAMPS)/cts.sig,$(CTS_INPUTS),$(NUM_LANES) $(call settings_before,FINISH)))
+$(eval $(call stamp,$(STAMPS)/cts.sig,$(CTS_INPUTS),$(NUM_LANES) $(call settings_before,GLOBAL ROUTE)))
 $(eval $(call stamp,$(STAMPS)/grt.sig,$(GRT_INPUTS),$(NUM_LANES) $(call settings_before,FINISH)))
 $(eval $(call stamp,$(STAMPS)/route.sig,$(ROUTE_INPUTS),$(NUM_LANES) $(call settings_before,FINISH)))
 $(eval $(call stamp,$(STAMPS)/final.sig,$(FINAL_INPUTS),$(NUM_LANES)))
@@ -82,7 +87,7 @@ $(PLATFORM_DIR)/config.mk: $(PLATFORM_STAMP)
 # FLOW STAGES
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sig $(PLATFORM_DIR)/config.mk
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sig | $(PLATFORM_DIR)/config.mk
 	rm -f $(RESULTS)/1_*
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	@cat $(REPORTS)/synth_clock_gating.txt

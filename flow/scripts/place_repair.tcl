@@ -2,6 +2,8 @@
 # ORFS repairs only slew, load and fanout here. Setup is repaired as well,
 # with the slow and fast corners both loaded, so the clock tree starts from a
 # placement that meets the period. The detailed placer legalizes after this.
+source [file join [file dirname [info script]] stage_margin.tcl]
+apply_stage_margin placement
 estimate_parasitics -placement
 repair_timing_helper -setup
 

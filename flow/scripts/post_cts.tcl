@@ -136,6 +136,8 @@ foreach bank_name $::bank_clock_pins {
 utl::info FLW 946 [format "mean clk arrival at the registers %.1f ps" [mean_clock_arrival clk slow]]
 
 # TIMING REPAIR
+source [file join [file dirname [info script]] stage_margin.tcl]
+apply_stage_margin clock_tree
 repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

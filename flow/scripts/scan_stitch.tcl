@@ -204,14 +204,76 @@ set units [lmap unit $units {
   set unit
 }]
 
+# ORDER BY CLOCK GATE
+# Flops behind different clock gates sit on different branches of the tree,
+# and a link between them needs hold buffers wherever the capture branch
+# is later. Inside a band, each gate's flops are therefore kept together,
+# so a chain crosses from one gate to the next only once per gate. The groups
+# go south along the west half of the band and north along the east half, by
+# their centroids, and the flops of a group are taken row by row, turning at
+# each row.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return [$net getName]
+}
+
+proc order_group {units direction row_height} {
+  set rows [dict create]
+  foreach unit $units {
+    dict lappend rows [expr {[lindex $unit 1] / $row_height}] $unit
+  }
+  set order {}
+  set turn 0
+  foreach row [lsort -integer -$direction [dict keys $rows]] {
+    set sense [expr {$turn ? "-decreasing" : "-increasing"}]
+    lappend order {*}[lsort -integer $sense -index 0 [dict get $rows $row]]
+    set turn [expr {!$turn}]
+  }
+  return $order
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set chains {}
 set chain 0
+set gate_crossings 0
 foreach band [split_bands $units $chain_count $follower] {
-  set half [expr {[llength $band] / 2}]
-  set down [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set up [lsort -integer -increasing -index 1 [lrange $band $half end]]
+  set band_middle [expr {([lindex $band 0 0] + [lindex $band end 0]) / 2}]
+  set groups [dict create]
+  foreach unit $band {
+    dict lappend groups [clock_gate_of [lindex $unit 2]] $unit
+  }
+  set down {}
+  set up {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach unit $members {
+      incr sum_x [lindex $unit 0]
+      incr sum_y [lindex $unit 1]
+    }
+    set centroid_x [expr {$sum_x / [llength $members]}]
+    set centroid_y [expr {$sum_y / [llength $members]}]
+    if {$centroid_x < $band_middle} {
+      lappend down [list $centroid_y $members]
+    } else {
+      lappend up [list $centroid_y $members]
+    }
+  }
+  set band_order {}
+  foreach group [lsort -integer -decreasing -index 0 $down] {
+    lappend band_order {*}[order_group [lindex $group 1] decreasing $row_height]
+  }
+  foreach group [lsort -integer -increasing -index 0 $up] {
+    lappend band_order {*}[order_group [lindex $group 1] increasing $row_height]
+  }
+  incr gate_crossings [expr {[dict size $groups] - 1}]
+
   set order {}
-  foreach unit [concat $down $up [list [lindex $end_units $chain]]] {
+  foreach unit [concat $band_order [list [lindex $end_units $chain]]] {
     set inst [lindex $unit 2]
     lappend order $inst
     if {[dict exists $follower [$inst getName]]} {
@@ -306,6 +368,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   utl::info FLW 933 "scan chain $chain: [llength $order] flops"
 }
+
+utl::info FLW 951 "scan stitch: $gate_crossings links between clock gates inside the bands"
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
