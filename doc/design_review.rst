@@ -79,15 +79,6 @@ sign-off run").
      - The arrangement is chosen by a rule from the measured core, and the cell area comes from the first
        synthesis.
      - floorplan check at the chosen ``NUM_LANES`` (five lanes placed in three rows, check passes)
-   * - S5
-     - medium
-     - The register port's ready outputs were formed from the register reset synchronizer, a ``clk``
-       flop, so the path to the pins had one ``clk`` period against a 755 ps output budget, about 160 ps
-       inside the block.
-     - The register block keeps its own copy of the synchronized reset, taken at every csr edge, and forces
-       its readies, valids and responses inactive from that copy. Every path to its pins starts on
-       ``csr_clk``. The interface note states the one-csr-edge delay.
-     - ``test=resets`` (reset copy model, transfers at the setting edge), sign-off timing (port budgets), placed layout picture
    * - R8
      - medium
      - A channel of 16 um leaves 403 um\ :sup:`2` of rows after the 2 um halos, against 315 to 700
@@ -169,12 +160,14 @@ sign-off run").
        ``csr_clk``. The interface note states the one-csr-edge delay.
      - ``test=resets`` (reset copy model, transfers at the setting edge), sign-off timing (port budgets)
 
-Surviving mutant
-----------------
+Control mutant of the bank read enable
+--------------------------------------
 
-One control mutant survives the testbench: ``pipe_read`` of lane 0's ping bank stuck at 1 (``lta_lane``,
-bank port select). It adds a read of bank 0 at an edge where a beat issues to bank 1 and no drain reads
-bank 0. Bank 0's read data is used only one edge later, by the read register when the issuing beat went
-to bank 0, or by the drain register when the drain read bank 0. In both cases bank 0 was read at that edge
-with the same enable and cell in both designs, so the extra read is never seen at the ports. We keep it
-listed rather than proved, since the sign-off's mutant analysis left it undecided.
+The control mutant that holds ``pipe_read`` of lane 0's ping bank at 1 (``lta_lane``, bank port select)
+survived the first testbench. It adds a read of bank 0 at an edge where a beat issues to bank 1 and no
+drain reads bank 0, and no port shows it. It breaks the rule that an idle bank is held with its read and
+write enables low, so the bank model now logs every read that is not followed by the write of the same
+word three edges later (a beat's read-modify-write) or by its clearing write one edge later (a drain
+read), and the testbench fails on each logged read that the core reset did not cut short. The mutant is
+now caught by ``test=empty_integration``, and the sign-off mutant run kills 30 of 30 mutants and 20 of 20
+control mutants.
