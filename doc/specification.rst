@@ -280,7 +280,11 @@ kit keeps ``ICG*`` and ``SDF*`` on its dont-use list and our set-up leaves them 
 flops are placed by name. The resizer therefore cannot upsize a gate, and each gated net gets its buffers
 from the tree builder.
 
-The bank clocks are not gated. An idle bank is held with ``ren_in`` and ``wen_in`` low. Each bank's
+The bank clocks are not gated. An idle bank is held with ``ren_in`` and ``wen_in`` low. A bank is read
+at an edge only for a beat that is added to it, whose sum is written to the same word three edges later,
+or by the drain, which clears the word one edge later. No other edge reads it, in cycles without a beat,
+for a dropped beat, during reset or the clearing sweep included. A read that the core reset cuts short is
+the only exception. Each bank's
 ``rclk`` and ``wclk`` (25 fF each, the load of about 100 flops) hang on their lane's register tree through
 one strong leaf buffer, which is counted in the tree plan, so a bank is clocked with the lane flops that
 drive it. Hold at the macro inputs (50 ps in the view) then needs only a few buffers per input. The tree is
