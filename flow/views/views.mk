@@ -1,47 +1,112 @@
 # HAND-OFF VIEWS
-VIEWS := $(BUILD)/views
+VIEWS ?= $(BUILD)/views
 VIEW_SOURCE := $(VIEWS)/source
+VIEW_WORK := $(VIEWS)/work
+VIEW_CHECKS := $(VIEWS)/check
 VIEW_CORNERS := SS TT FF
-VIEW_FILES := $(addprefix $(VIEWS)/rigaudon_lta,.gds .lef .v _pg.v .spef .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+VIEW_MODES := func shift
+VIEW_THREADS ?= 1
+VIEW_RUN ?= flow run $(FLOW_VARIANT), sources $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+)
 
-VIEW_SESSION = VIEWS_DIR=$(VIEWS) VIEWS_FLOW_FILES=$(VIEWS)/flow_files.txt VIEWS_ODB=$(VIEW_SOURCE)/6_final.odb \
-  VIEWS_SPEF=$(VIEW_SOURCE)/6_final.spef VIEWS_SDC=flow/constraints/func.sdc \
-  openroad -exit -no_splash -threads 1 flow/views/write_views.tcl
+VIEW_FILES := $(addprefix $(VIEWS)/rigaudon_lta,.gds .lef .v _pg.v) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rigaudon_lta_$(corner).lib $(VIEWS)/rigaudon_lta_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/rigaudon_lta_$(mode).sdc)
 
-.PHONY: views views-check
+# VIEW_RESULTS names the results folder of a finished run. The views are then
+# taken from it as it stands, and no flow stage is considered for a rebuild.
+ifdef VIEW_RESULTS
+VIEW_INPUTS := $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef
+VIEW_PLATFORM :=
+else
+VIEW_RESULTS := $(RESULTS)
+VIEW_INPUTS := $(RESULTS)/6_final.gds
+VIEW_PLATFORM := $(PLATFORM_DIR)/config.mk
+endif
+
+VIEW_ENV = VIEWS_DIR=$(VIEWS) VIEWS_SOURCE=$(VIEW_SOURCE) VIEWS_WORK=$(VIEW_WORK) VIEWS_FLOW_FILES=$(VIEW_WORK)/flow_files.txt \
+  VIEWS_RUN='$(VIEW_RUN)'
+
+# tool, script, log
+define view_session
+$(VIEW_ENV) $(1) -exit -no_splash -threads $(VIEW_THREADS) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+.PHONY: views views-check view-check-steps
 
 views: $(VIEW_FILES)
 
 # The results are copied first, because a later flow run rewrites them in
-# place while the views are being written.
-$(VIEW_SOURCE)/6_final.odb: $(RESULTS)/6_final.gds
+# place.
+$(VIEW_SOURCE)/6_final.odb: $(VIEW_INPUTS)
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(@D)/
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEW_RESULTS)/6_final.gds $(@D)/
+	cp $(VIEW_RESULTS)/6_final.odb $@
+	{ echo "run: $(VIEW_RUN)"; echo "results: $(abspath $(VIEW_RESULTS))"; \
+	  cd $(@D) && sha256sum 6_final.odb 6_final.spef 6_final.gds; } > $(@D)/origin.txt
 
-$(VIEWS)/flow_files.txt: $(VIEW_SOURCE)/6_final.odb $(PLATFORM_DIR)/config.mk flow/config.mk
+$(VIEW_WORK)/flow_files.txt: $(VIEW_SOURCE)/6_final.odb $(VIEW_PLATFORM) flow/config.mk
+	@mkdir -p $(@D)
 	$(ORFS) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
-	  print-TECH_LEF print-PLATFORM_TCL > $@.tmp
+	  print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-PLATFORM_TCL > $@.tmp
 	mv $@.tmp $@
 
-$(VIEWS)/rigaudon_lta.gds $(VIEWS)/rigaudon_lta.spef: $(VIEWS)/rigaudon_lta.%: $(VIEW_SOURCE)/6_final.odb
-	cp $(VIEW_SOURCE)/6_final.$* $@
+$(VIEWS)/rigaudon_lta.gds: $(VIEW_SOURCE)/6_final.odb
+	cp $(VIEW_SOURCE)/6_final.gds $@
 
-$(VIEWS)/rigaudon_lta.lef $(VIEWS)/rigaudon_lta.v $(VIEWS)/rigaudon_lta_pg.v &: $(VIEWS)/flow_files.txt flow/views/write_views.tcl
-	VIEWS_STEP=layout $(VIEW_SESSION) > $(VIEWS)/layout.log 2>&1 || { tail -20 $(VIEWS)/layout.log; exit 1; }
+# The kit has one set of extraction rules, so every corner's SPEF is the
+# flow's one extraction.
+$(VIEWS)/rigaudon_lta_%.spef: $(VIEW_SOURCE)/6_final.odb
+	cp $(VIEW_SOURCE)/6_final.spef $@
 
-$(VIEWS)/rigaudon_lta_%.lib: $(VIEWS)/flow_files.txt flow/views/write_views.tcl flow/constraints/func.sdc
-	VIEWS_STEP=model VIEWS_CORNER=$* $(VIEW_SESSION) > $(VIEWS)/model_$*.log 2>&1 || { tail -20 $(VIEWS)/model_$*.log; exit 1; }
+$(VIEWS)/rigaudon_lta.lef $(VIEWS)/rigaudon_lta.v $(VIEWS)/rigaudon_lta_pg.v &: $(VIEW_WORK)/flow_files.txt \
+  flow/views/write_views.tcl flow/views/view_files.tcl
+	VIEWS_STEP=layout $(call view_session,openroad,flow/views/write_views.tcl,$(VIEW_WORK)/layout.log)
 
-$(VIEWS)/rigaudon_lta.sdc: $(VIEWS)/rigaudon_lta_SS.lib
-	cp $(VIEWS)/rigaudon_lta.raw.sdc $@
+$(VIEWS)/rigaudon_lta_%.lib: $(VIEW_WORK)/flow_files.txt flow/views/write_views.tcl flow/views/view_files.tcl \
+  flow/views/finish_liberty.py flow/constraints/func.sdc
+	VIEWS_STEP=model VIEWS_CORNER=$* $(call view_session,openroad,flow/views/write_views.tcl,$(VIEW_WORK)/model_$*.log)
+	python3 flow/views/finish_liberty.py --raw $(VIEW_WORK)/rigaudon_lta_$*.raw.lib --notes $(VIEW_WORK)/rigaudon_lta_$*.notes \
+	  --corner $* --run '$(VIEW_RUN)' --out $@
+
+$(VIEWS)/rigaudon_lta_%.sdc: $(VIEW_WORK)/flow_files.txt flow/views/write_views.tcl flow/views/view_files.tcl \
+  flow/constraints/%.sdc
+	VIEWS_STEP=constraints VIEWS_MODE=$* $(call view_session,openroad,flow/views/write_views.tcl,$(VIEW_WORK)/constraints_$*.log)
 
 # READ-BACK
-VIEW_CHECK = VIEWS_DIR=$(VIEWS) VIEWS_FLOW_FILES=$(VIEWS)/flow_files.txt
+# Every view is read in a session of its own. A step that fails leaves no
+# figures, and the report counts it as a miss, so the steps' own status is
+# not needed here.
+VIEW_CHECK_STEPS := netlist power_netlist gds $(foreach corner,$(VIEW_CORNERS),library_$(corner) block_$(corner) \
+  model_$(corner)) constraints_func_SS constraints_func_FF constraints_shift_SS
 
 views-check: views
-	rm -f $(VIEWS)/check_*.txt
-	VIEWS_STEP=check_lef $(VIEW_CHECK) openroad -exit -no_splash -threads 1 flow/views/write_views.tcl
-	VIEWS_STEP=check_netlist $(VIEW_CHECK) sta -exit -no_splash -threads 1 flow/views/write_views.tcl
-	for corner in $(VIEW_CORNERS); do \
-	  VIEWS_STEP=check_model VIEWS_CORNER=$$corner $(VIEW_CHECK) sta -exit -no_splash -threads 1 flow/views/write_views.tcl || exit 1; \
-	done
+	rm -rf $(VIEW_CHECKS)
+	mkdir -p $(VIEW_CHECKS)
+	-$(MAKE) --no-print-directory -k view-check-steps
+	python3 flow/views/views_report.py --views $(VIEWS)
+
+view-check-steps: $(addprefix $(VIEW_CHECKS)/,$(addsuffix .txt,$(VIEW_CHECK_STEPS)))
+
+$(VIEW_CHECKS)/gds.txt: FORCE
+	klayout -b -r flow/views/check_gds.py -rd gds=$(VIEWS)/rigaudon_lta.gds -rd lef=$(VIEWS)/rigaudon_lta.lef \
+	  -rd result=$@ > $(VIEW_CHECKS)/gds.log 2>&1 || { tail -20 $(VIEW_CHECKS)/gds.log; exit 1; }
+
+$(VIEW_CHECKS)/netlist.txt $(VIEW_CHECKS)/power_netlist.txt: $(VIEW_CHECKS)/%.txt: FORCE
+	VIEWS_STEP=$* VIEWS_RESULT=$@ $(call view_session,openroad,flow/views/check_views.tcl,$(VIEW_CHECKS)/$*.log)
+
+$(VIEW_CHECKS)/library_%.txt: FORCE
+	VIEWS_STEP=library VIEWS_CORNER=$* VIEWS_RESULT=$@ \
+	  $(call view_session,openroad,flow/views/check_views.tcl,$(VIEW_CHECKS)/library_$*.log)
+
+$(VIEW_CHECKS)/block_%.txt: FORCE
+	VIEWS_STEP=block VIEWS_CORNER=$* VIEWS_RESULT=$@ \
+	  $(call view_session,openroad,flow/views/check_views.tcl,$(VIEW_CHECKS)/block_$*.log)
+
+$(VIEW_CHECKS)/model_%.txt: FORCE
+	VIEWS_STEP=model VIEWS_CORNER=$* VIEWS_RESULT=$@ \
+	  $(call view_session,sta,flow/views/check_views.tcl,$(VIEW_CHECKS)/model_$*.log)
+
+# constraints_MODE_CORNER
+$(VIEW_CHECKS)/constraints_%.txt: FORCE
+	VIEWS_STEP=constraints VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_RESULT=$@ \
+	  $(call view_session,sta,flow/views/check_views.tcl,$(VIEW_CHECKS)/constraints_$*.log)
