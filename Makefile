@@ -128,10 +128,11 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sig
 
 # SIGN-OFF
 # Both the sign-off run and the own checks always run, and the target fails
-# if either fails.
+# if either fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	signoff run signoff/rigaudon_lta.toml --out $(BUILD)/signoff/rigaudon_lta || status=1; \
+	signoff run signoff/rigaudon_lta.toml --out $(BUILD)/signoff/rigaudon_lta $(SIGNOFF_ARGS) || status=1; \
 	checks/run_all.sh || status=1; \
 	exit $$status
 
