@@ -122,7 +122,8 @@ def main():
         return 1
     print(f"sign-off: {args.final}, OpenRCX, slow corner; {len(worst)} worst endpoints, "
           f"slack {signoff[worst[0]]:.1f} to {signoff[worst[-1]]:.1f} ps")
-    print(f"{'stage':13} {'database':10} {'found':>5} {'est-so':>8} {'margin':>7} {'optimism':>9} {'limit':>6}  result")
+    print(f"{'stage':13} {'database':10} {'found':>5} {'est-so':>8} {'stdev':>6} {'margin':>7} {'optimism':>9} "
+          f"{'limit':>6}  result")
     failed = False
     lines = []
     for name, stage in STAGES.items():
@@ -133,12 +134,14 @@ def main():
             print(f"{name:13} {stage['database']:10} {len(found):5d}  too few endpoints found  FAIL")
             failed = True
             continue
-        difference = statistics.fmean(estimate[pin] - signoff[pin] for pin in found)
+        differences = [estimate[pin] - signoff[pin] for pin in found]
+        difference = statistics.fmean(differences)
+        spread = statistics.stdev(differences)
         optimism = difference - margin
         result = "PASS" if optimism <= args.limit else "FAIL"
         failed |= result == "FAIL"
-        print(f"{name:13} {stage['database']:10} {len(found):5d} {difference:8.1f} {margin:7.1f} {optimism:9.1f} "
-              f"{args.limit:6.1f}  {result}")
+        print(f"{name:13} {stage['database']:10} {len(found):5d} {difference:8.1f} {spread:6.1f} {margin:7.1f} "
+              f"{optimism:9.1f} {args.limit:6.1f}  {result}")
         lines.extend(f"{name} {pin} {estimate[pin]:.2f} {signoff[pin]:.2f}" for pin in found)
     (work / "endpoints.txt").write_text("stage endpoint estimate_ps signoff_ps\n" + "\n".join(lines) + "\n")
     print(f"stage_margins: {'FAIL' if failed else 'PASS'} over {len(worst)} endpoints (ps, mean of estimate "
