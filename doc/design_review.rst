@@ -159,6 +159,14 @@ sign-off run").
        its readies, valids and responses inactive from that copy. Every path to its pins starts on
        ``csr_clk``. The interface note states the one-csr-edge delay.
      - ``test=resets`` (reset copy model, transfers at the setting edge), sign-off timing (port budgets)
+   * - S6
+     - medium
+     - Sign-off on the routed block showed the accumulate loop as the worst setup path: the registered
+       forward select drove all 64 operand bits through an inverter and one BUFx3 at fanout 29, about
+       400 ps of the 943 ps cycle, on the loop that is the block's main timing risk.
+     - The select is registered once per field (real, imaginary, count), and synthesis keeps the copies.
+     - lane proof, lane unit test, testbench, mutants and coverage on the new RTL; runs record "Forward
+       select per field"
 
 Control mutant of the bank read enable
 --------------------------------------

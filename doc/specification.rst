@@ -448,3 +448,8 @@ RTL freeze
 The RTL is frozen at commit 08dd0c0, after the first routed block passed sign-off timing, DRC, LVS and IR
 drop with no RTL finding. A later RTL change needs a reason from a sign-off report, a review finding or a
 failing test, and is recorded with that reason in the design review.
+
+One change has been made since the freeze, at commit 3609983. The worst setup path after extraction on
+the recorded sign-off run was the lane's accumulate loop, whose registered forward select drove all 64
+operand bits (runs record "Forward select per field"). The select is now registered once per field, and
+the lane proof, testbench, mutants and coverage were run again on the new RTL.
