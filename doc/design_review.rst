@@ -8,20 +8,20 @@ it. No requirement was eased. A second round on the changed plan found S1 to S4.
 
 The tests are the testbench runs (``test=...``), the formal proof of the lane, the model tests under
 ``model/``, our own sign-off scripts and the flow checks. An entry is closed when its test passes in a full
-run. So far the model tests, the lane proof, the ten bench runs, the floorplan check and the early
-sign-off on the placed five-lane design have been run and pass, and a first full sign-off run on the
-routed block passed timing, clocks, electrical rules but one, power and IR drop (runs record "First full
-sign-off run").
+run. The final state is that of the final sign-off run (``make signoff`` from a clean checkout of sources
+f0b2c56, runs record "Final sign-off run") for the testbench, sign-off and the own checks, and of CI on the
+same sources for the model tests, the lane proof and the floorplan check. Every entry's test passes there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 35 30 22
+   :widths: 5 8 33 28 18 8
 
    * - id
      - severity
      - failing case
      - fix
      - covered by
+     - final state
    * - R1
      - high
      - A receiver that raises ``rec_tready`` only after it sees ``rec_tvalid`` (legal AXI4-Stream)
@@ -31,6 +31,7 @@ sign-off run").
      - Two-entry skid slice. The normalizer advances on the slice's own full flag, and the drain reads
        only against credits for the record FIFO.
      - ``test=tvalid_wait``, ``test=backpressure``, every record compared with the model
+     - passes
    * - R2
      - high
      - A zero sum with a nonzero count (the imaginary sum of every autocorrelation cell) has a leading-zero
@@ -38,6 +39,7 @@ sign-off run").
      - A zero flag from the normalize stage forces the field to +0. The result range is stated as 0 or
        2\ :sup:`-16` to 2\ :sup:`23`.
      - ``test=autocorrelation``, model tests (zero sums)
+     - passes
    * - R3
      - medium
      - Quotient bits with no sticky bit: sum 1, count 3 rounds a false tie to even and gives
@@ -46,6 +48,7 @@ sign-off run").
        the interface note. The quotient width is set by S3.
      - model tests (listed quotients and 200,000 random pairs against integer rounding), ``test=workload``
        compares records bit for bit
+     - passes
    * - R4
      - medium
      - Event counters clocked by ``csr_clk`` see every other ``clk`` edge, so a dump of 512 records counts
@@ -53,6 +56,7 @@ sign-off run").
      - Counters run on ``clk`` in ``lta_counters`` beside their sources, and the register block only reads
        them.
      - ``test=counters``, ``test=workload`` counter reads against the model
+     - passes
    * - R5
      - high
      - The Yosys ``clockgate`` pass skips a flop whose synchronous reset has priority over its enable, so
@@ -63,6 +67,7 @@ sign-off run").
        synthesis connects every gate's test pin to ``scan_en``.
      - ``test=resets``, four-state start-up simulation, scan flush simulation through every chain (with a
        gate whose enable is low), share of gated flops in the synthesis report
+     - passes
    * - R6
      - high
      - ``rec_tready`` low for 600 cycles during a dump is legal. The dump then ends near cycle 1,136, a legal
@@ -72,6 +77,7 @@ sign-off run").
        unfinished, and the cycles are counted. Only an illegal short integration holds a beat.
      - ``test=backpressure`` (no loss, no doubling, ``OVERRUN_CYCLES`` checked), ``formal/lta_lane``
        (acceptance to write at most six cycles)
+     - passes
    * - R7
      - high
      - A north-to-south stack of four upright lane blocks needs 146 um with halos. A core of 98 x 137 um
@@ -79,12 +85,14 @@ sign-off run").
      - The arrangement is chosen by a rule from the measured core, and the cell area comes from the first
        synthesis.
      - floorplan check at the chosen ``NUM_LANES`` (five lanes placed in three rows, check passes)
+     - passes
    * - R8
      - medium
      - A channel of 16 um leaves 403 um\ :sup:`2` of rows after the 2 um halos, against 315 to 700
        um\ :sup:`2` that a lane's accumulate logic, scan flops and macro hold buffers need.
      - Channel width from the lane's synthesized area at 60% row density plus the halos.
      - floorplan check (channel width), channel utilization in the placement run record
+     - passes
    * - R9
      - high
      - A bank clock behind its own small ICG and connected after the tree is built leaves 50 fF on the gate
@@ -93,6 +101,7 @@ sign-off run").
      - Bank clocks are not gated. An idle bank is held by ``ren_in`` and ``wen_in``, and each bank's clock
        pins hang on the lane's register tree through one strong leaf buffer counted in the tree plan.
      - sign-off timing (clock-pin slew and skew at the macros), hold buffers per macro in the run record
+     - passes
    * - R10
      - medium
      - With the tag read only on valid beats, parity 0, then a whole integration of tag 1 with nothing
@@ -100,24 +109,28 @@ sign-off run").
      - ``prod_tag`` is sampled in every slot, and an empty integration gives a full dump of zero-count
        records.
      - ``test=empty_integration``, model tests (empty integration)
+     - passes
    * - R11
      - medium
      - Saturating 32-bit rate counters stop after 4 s at one product per cycle, and only a reset clears
        them.
      - Rate counters wrap, error counters saturate, and ``COUNTER_CLEAR`` clears all.
      - ``test=counters`` (a rate counter loaded near the top wraps, an error counter saturates), model tests
+     - passes
    * - R12
      - low
      - Scan outputs have a budget only in shift mode, so in ``func`` the last flop of each chain drives an
        unconstrained output.
      - Scan outputs get an output delay in ``func`` too.
      - ``signoff --early``, sign-off timing (constrained check in ``func``)
+     - passes
    * - R13
      - medium
      - ``csr_clk_phase`` at 755 ps against ``clk`` leaves about 160 ps inside the block, too little for a
        flop, a buffer and its wire with clock offset.
      - Timed against ``clk`` with the 613 ps budget of ``prod_ready``, from a flop at the pin.
      - sign-off timing (port budgets in ``func``)
+     - passes
    * - S1
      - high
      - The divider's phase and gate were reset by the register reset, so a register reset of the block
@@ -126,6 +139,7 @@ sign-off run").
        Each reset alone leaves the phase toggling.
      - ``test=resets`` (each reset alone and both, in mid-traffic, with an access in the first cycle after
        each)
+     - passes
    * - S2
      - high
      - With the ``csr_*`` port delays referenced to the gate output, the tree latency after the gate is not
@@ -135,6 +149,7 @@ sign-off run").
        (``csr_wdata[16]``: input delay taken at 291 ps at SS, the flop's clock at 320 ps) and on an
        output path against the same reference (runs record "First full sign-off run").
      - sign-off timing (port budgets and hold in ``func``)
+     - passes
    * - S3
      - medium
      - 25 quotient bits (weights 2\ :sup:`0` to 2\ :sup:`-24`) leave no round bit when the quotient is
@@ -142,6 +157,7 @@ sign-off run").
        show the same significand pattern with the sticky bit set, so no rule can round both right.
      - 26 quotient bits and a sticky bit.
      - model tests (1/3, 9/11 and the random set)
+     - passes
    * - S4
      - high
      - At five lanes neither arrangement fits: a stack of five upright blocks needs 184 um with halos, and
@@ -150,6 +166,7 @@ sign-off run").
        three-row arrangement. Which arrangement is used follows from the measured core at the chosen
        ``NUM_LANES``.
      - floorplan check at the chosen ``NUM_LANES`` (five lanes placed in three rows, check passes)
+     - passes
    * - S5
      - medium
      - The register port's ready outputs were formed from the register reset synchronizer, a ``clk``
@@ -159,6 +176,7 @@ sign-off run").
        its readies, valids and responses inactive from that copy. Every path to its pins starts on
        ``csr_clk``. The interface note states the one-csr-edge delay.
      - ``test=resets`` (reset copy model, transfers at the setting edge), sign-off timing (port budgets)
+     - passes
    * - S6
      - medium
      - Sign-off on the routed block showed the accumulate loop as the worst setup path: the registered
@@ -167,6 +185,7 @@ sign-off run").
      - The select is registered once per field (real, imaginary, count), and synthesis keeps the copies.
      - lane proof, lane unit test, testbench, mutants and coverage on the new RTL; runs record "Forward
        select per field"
+     - passes
 
 Control mutant of the bank read enable
 --------------------------------------

@@ -1,194 +1,281 @@
 Rigaudon-LTA integration notes
 ==============================
 
-Rigaudon-LTA is one flat hard block, ``rigaudon_lta``, placed once at the end of each X-engine slice. It
-takes its products from the slice's cross-multiply array on the west edge, sends records east on
-AXI4-Stream, and is configured over AXI4-Lite on the south edge. These notes say how to connect it. The
-behaviour at the ports is defined in the Rigaudon-LTA interface note.
+Rigaudon-LTA is one flat hard block, ``rigaudon_lta``, placed once at the end of each X-engine slice. At
+five lanes it holds ten SRAM banks and about 31,000 synthesized cells in an outline 1.4 times taller
+than wide, with a locked die area of at most 14,250 um\ :sup:`2`. It takes products from the slice's
+cross-multiply array on the west edge, sends records east on AXI4-Stream and is configured over
+AXI4-Lite on the south edge. What is seen at the ports and registers is defined in the Rigaudon-LTA
+interface note. The die measures 101.364 x 140.310 um (14,222 um\ :sup:`2`) in the final sign-off run.
 
-Pin sides
----------
+Pins
+----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
+=====  ====  ==========================================================================================
+edge   pins  ports
+=====  ====  ==========================================================================================
+north  20    ``clk``, ``rst_n``, ``rst_csr_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+west   207   ``prod_valid``, ``prod_re``, ``prod_im``, ``prod_weight``, ``prod_addr`` lane by lane, lane 0
+             at the north, with ``prod_tag`` and ``prod_ready`` between lanes 2 and 3
+east   131   ``rec_tvalid``, ``rec_tdata[127:0]``, ``rec_tlast``, ``rec_tready``
+south  99    AXI4-Lite ``csr_*`` (8-bit addresses, 32-bit data) and ``csr_clk_phase``
+top    2     ``VDD`` and ``VSS``, the M9 straps of the block's mesh
+=====  ====  ==========================================================================================
 
-   * - edge
-     - pins
-   * - north
-     - ``clk``, ``rst_n``, ``rst_csr_n``, ``scan_en``, ``scan_in``, ``scan_out``
-   * - west
-     - ``prod_valid``, ``prod_re``, ``prod_im``, ``prod_weight``, ``prod_addr``, ``prod_tag``,
-       ``prod_ready``, in lane order from north to south
-   * - east
-     - ``rec_tvalid``, ``rec_tdata``, ``rec_tlast``, ``rec_tready``
-   * - south
-     - ``csr_*`` (AXI4-Lite), ``csr_clk_phase``
-   * - top (M8, M9)
-     - ``VDD``, ``VSS``
+Every switching port meets a buffer just inside its pin. Signals use M1 to M7, and M8 and M9 carry only
+the block's power mesh. The abstract blocks every layer from M1 to M9 over the whole outline, so the chip
+routes no signal across the block.
 
-Clock
------
+Clocks
+------
 
-The block has one clock pin, ``clk``, at 943 ps in functional mode and 10 ns in scan shift. It builds its
-own tree from the pin, so the chip delivers ``clk`` to the pin with the latency that its own tree plans for
-the block. The Liberty view gives the block's insertion delay.
+``clk`` is the block's one clock pin. Its period is 943 ps in functional mode (``func``) and 10 ns in scan
+shift (``shift``), with 28 ps of setup and 8 ps of hold uncertainty in both modes. The block builds its own
+tree behind a BUFx12 just inside the pin. The chip balances the pin as a sink whose insertion delay is the
+clock tree path of the Liberty model, so that the block's registers and the chip's neighbouring
+registers are clocked together. The mean insertion delay and the largest offset of a port register from
+it are, in the final sign-off run:
 
-``csr_clk`` is made inside the block and never leaves it. Only ``csr_clk_phase`` shows it. The register
-interconnect that drives the ``csr_*`` pins runs on ``clk`` and uses ``csr_clk_phase`` as the clock enable
-of every flop that drives or samples a ``csr_*`` pin. Its flops therefore move on the same edges as the
-block's register flops, and each path between them and the block's ``csr_*`` pins has two ``clk`` periods.
-The block's timing model relates the ``csr_*`` pins to ``clk``, so the chip's SDC declares these paths as
-multicycle paths of two periods for setup (and one for hold), with the enable as the written reason.
-``csr_clk_phase`` itself is a single-period ``clk`` output and reaches the interconnect's enables in one
-cycle.
+========  ======================  ==================================
+corner    mean ``clk`` arrival    largest port register offset
+========  ======================  ==================================
+SS        315.1 ps                44.4 ps (limit 47.2 ps)
+TT        235.5 ps                32.7 ps
+FF        190.2 ps                26.3 ps
+========  ======================  ==================================
 
-After power-up the phase is known only once both resets have been asserted together, so the chip asserts
-them together at power-up. Later each reset can be used alone without disturbing the phase, and an
-interconnect that runs on ``csr_clk_phase`` keeps running through a register reset of the block.
+The register clock ``csr_clk`` is made inside the block and does not leave it. A phase flop on ``clk``
+toggles every cycle and enables a clock gate, so ``csr_clk`` rises on every other ``clk`` edge (1,886 ps
+in ``func``). The block's SDC defines it with ``create_generated_clock -edges {1 2 5}`` on the gate output,
+and every path between the two clocks inside the block is an ordinary one-period path. In ``shift`` every
+clock gate passes ``clk`` through its test enable, and no register clock is defined.
+
+The phase flop drives ``csr_clk_phase`` on the south edge. It is high in the ``clk`` cycle before each
+``csr_clk`` edge and is a core-clock output timed like ``prod_ready``.
+
+The chip's register interconnect (the AXI4-Lite master) runs on ``clk``. Each of its flops that drives or
+samples a ``csr_*`` pin takes ``csr_clk_phase`` as its clock enable, so it acts only on the ``clk`` edges
+that are also ``csr_clk`` edges, and data launched at one such edge is captured at the next, two ``clk``
+periods later. The Liberty model times the ``csr_*`` pins against ``clk``, because the register clock is
+made inside the block, so a chip timer sees one period unless told otherwise. The chip's SDC therefore
+needs these multicycle paths, with their reason written above them (``u_lta`` stands for the block's
+instance):
+
+.. code-block:: tcl
+
+   # The register interconnect's csr_* flops are enabled by csr_clk_phase and the
+   # block's register flops run on every other clk edge, so these paths launch and
+   # capture on register clock edges two clk periods apart.
+   set register_pins [get_pins {u_lta/csr_aw* u_lta/csr_w* u_lta/csr_b* u_lta/csr_ar* u_lta/csr_r*}]
+   set_multicycle_path -setup 2 -through $register_pins
+   set_multicycle_path -hold 1 -through $register_pins
+
+The patterns leave out ``csr_clk_phase``, which is a one-period path into the interconnect's enables.
+When the block is timed from its netlist with its own SDC instead of the model, ``csr_clk`` exists and
+the same paths cross between ``clk`` and ``csr_clk``. The multipliers then count ``clk`` periods at the
+launch end (``-start``) for paths into the block and at the capture end (``-end``) for paths out of it.
 
 Resets
 ------
 
-``rst_n`` (core) and ``rst_csr_n`` (registers) are active low and asynchronous at the pin. Each has its own
-two-stage synchronizer inside the block, so the chip needs no synchronizer of its own. The minimum lengths
-and the effect of each reset alone are given in the interface note.
+``rst_n`` resets the ``clk`` domain (lanes, control, dump, normalizer, record port, counters and the
+integration number) and keeps the register settings. The block then clears its banks in a 128-cycle
+sweep with ``prod_ready`` low. ``rst_csr_n`` resets the registers and the AXI4-Lite slave. ``CONTROL``
+then reads disabled, so ``prod_ready`` stays low until software sets ``ENABLE`` again.
 
-- A core reset alone clears the datapath, the counters and the integration number, keeps the register
-  settings, and is followed by a 128-cycle clear of the banks.
-- A register reset alone returns the registers to their defaults, which disables the product port until
-  software sets ``CONTROL.ENABLE`` again.
-- The interconnect should take its own reset from ``rst_csr_n`` through its own synchronizer.
+Both pins are active low and asynchronous, for assertion and release. Each enters its own two-stage
+synchronizer on ``clk`` inside the block, and all logic behind them uses synchronous reset. The chip
+needs no synchronizer of its own, but ``clk`` must run while a reset is asserted. The block's SDC bounds
+the wire from each pin to its first stage to 500 ps (``set_max_delay -ignore_clock_latency``) and removes
+its hold check. The chip's SDC must treat the two pins the same way.
 
-Port budgets
-------------
+The minimum lengths at the pin are those of the Rigaudon-LTA interface note, section "Resets", under
+"Minimum lengths":
 
-Every budget counts from the mean ``clk`` arrival at the block's registers. The driver of every input is
-taken as ``BUFx2_ASAP7_75t_L`` and the load of every output as 5 fF.
+===================  =========================================
+reset                minimum length at the pin
+===================  =========================================
+``rst_n``            4 ``clk`` cycles
+``rst_csr_n``        8 ``clk`` cycles
+both, at power-up    8 ``clk`` cycles each, overlapping by 4
+===================  =========================================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 14 14 28
+The phase of ``csr_clk_phase`` is unknown after power-up until both resets have been asserted together,
+so the chip asserts both together at power-up with ``clk`` running. While both are asserted, ``csr_clk``
+runs at the ``clk`` rate with ``csr_clk_phase`` low and the register port takes no transfer. Later either
+reset can be used alone, and the phase keeps toggling through it. The interconnect takes its own reset
+from ``rst_csr_n`` through its own synchronizer, which the 8-cycle minimum of ``rst_csr_n`` allows for.
 
-   * - interface
-     - clock
-     - outside
-     - inside
-     - note
-   * - product inputs
-     - ``clk``
-     - 613 ps
-     - 330 ps
-     - each input straight into its port flop
-   * - ``prod_ready``
-     - ``clk``
-     - 613 ps
-     - 330 ps
-     - straight from a flop, used combinationally by the array's stall logic
-   * - record port, both directions
-     - ``clk``
-     - 425 ps
-     - 518 ps
-     - registered ``rec_tvalid`` and ``rec_tdata``
-   * - AXI4-Lite, both directions
-     - ``csr_clk``
-     - 755 ps
-     - 1,131 ps
-     - timed against the mean arrival at the register flops
-   * - ``csr_clk_phase``
-     - ``clk``
-     - 613 ps
-     - 330 ps
-     - straight from the divider's phase flop
-   * - scan ports (shift)
-     - ``clk``
-     - 4 ns
-     - 6 ns
-     - scan outputs also get an output delay in functional mode
+Port timing
+-----------
 
-The cross-multiply array drives the products from its last adder and uses ``prod_ready`` combinationally,
-so the chip must route the west edge with the array abutted or close to it. The block keeps its port flops
-at the pins, and the skew of those flops to the mean is held within the sign-off limit.
+Every budget is a port delay of the block's SDC, given in ps and not as a share of the period. It counts
+from the mean ``clk`` arrival at the block's registers (``at_mean_arrival`` in the SDC), and for the
+register port from the mean ``csr_clk`` arrival at the register flops. Before the clock tree this is a
+plain delay on the clock. After it, each delay refers to the register whose clock arrives nearest the mean
+(``-reference_pin``), so the outside share starts when the block's registers are clocked, not at the pin.
+The inside share is the period less the outside one, and it carries the uncertainty and the register's
+own setup. Every ``-min`` delay is 0, so the chip covers the hold time of its own capturing flops.
+
+=================  =====  ===========  ==========  ==========  ====================
+interface          edge   clock        in, func    out, func   inside, func
+=================  =====  ===========  ==========  ==========  ====================
+product input      west   ``clk``      613 ps      613 ps      330 ps
+record output      east   ``clk``      425 ps      425 ps      518 ps
+register port      south  ``csr_clk``  755 ps      755 ps      1,131 ps of 1,886 ps
+``csr_clk_phase``  south  ``clk``                  613 ps      330 ps
+scan in and out    north  ``clk``      613 ps      613 ps      330 ps
+=================  =====  ===========  ==========  ==========  ====================
+
+In ``func``, ``scan_en`` is held at 0 by case analysis and the chip must hold it low. The scan outputs
+keep a budget in this mode because each ends a chain on a live flop. In ``shift`` every timed port,
+``scan_en`` and ``csr_clk_phase`` included, has 4 ns in and out against ``clk`` at 10 ns, which leaves
+6 ns inside.
+In both modes every input is driven by ``BUFx2_ASAP7_75t_L`` and every output carries 5 fF. These are the
+conditions of the block's sign-off, and a chip load above 5 fF is timed with the model's tables.
+
+The cross-multiply array drives the products from its last adder and uses ``prod_ready``
+combinationally in its stall logic, so its 613 ps cover that logic and the wire to the pin. The array is
+placed against the west edge. Inside, every product input goes into its port flop and ``prod_ready``
+comes from a flop at the pin, and sign-off holds every port register within 5% of the period (47.2 ps) of
+the mean clock arrival. ``make views-check`` compares each budget with the model at SS, and the worst
+margins on the final sign-off run are +90.4 ps for the product inputs (``prod_addr[33]``), +124.9 ps for
+``prod_ready``, +153.5 ps for ``rec_tready`` and +269.2 ps for the record outputs (``rec_tdata[90]``).
 
 Scan
 ----
 
-The block has eight scan chains, stitched after placement, with ``scan_in[7:0]`` and ``scan_out[7:0]`` at
-the north edge. ``scan_en`` shifts them at 10 ns and opens every clock gate inside the block, the
-register-clock gate included. In functional mode ``scan_en`` must be held low. The SRAM banks are not in
-the chains, and the netlist handed over contains the stitched chains.
+The block has eight scan chains of ASAP7 ``SDFH`` scan flops. ``scan_in[7:0]``, ``scan_out[7:0]`` and
+``scan_en`` sit on the north edge. Every flop is on a chain, the two reset synchronizers included, and the
+SRAM banks are not. After global placement ``flow/scripts/scan_stitch.tcl`` cuts the flops by x into eight
+bands of equal count. Each chain runs south down its band and back north, so both ends lie near the
+pins, and keeps the flops of one clock gate together. A synchronizer's second stage always follows its
+first. Each scan input enters and each scan output leaves through a buffer just inside its pin, and the
+handed-over netlist carries the stitched chains.
+
+The stitch writes ``scan_chains.txt`` among the flow's reports, one line per chain: the word ``chain``,
+its index, its length and its flop names in shift order from ``scan_in``. ``make views-check`` traces
+every chain of the handed-over netlist from its input to its output and counts its flops. In the final sign-off run the chains hold 857, 857, 858, 857, 857, 858, 857 and 858 flops, 6,859 in all.
+
+``SDFH`` has only a ``QN`` output, so every link inverts the shifted data. A bit taken in at ``scan_in``
+leaves ``scan_out`` after as many shift cycles as the chain has flops, inverted when that count plus the
+inverters on the links is odd. The test tool takes the polarity of each chain from the netlist.
+
+To shift the chains:
+
+- Run ``clk`` at the shift period (10 ns) before ``scan_en`` rises. ``scan_en`` is timed only in ``shift``
+  and must not switch while ``clk`` runs at 943 ps.
+- Raise ``scan_en``. It opens every clock gate through its test enable, the register clock gate included,
+  and every chain then moves one bit per ``clk`` cycle.
+- Hold ``rst_n`` and ``rst_csr_n`` high. Every reset is synchronous and acts through a flop's data input,
+  so it has no effect while ``scan_en`` is high. The scan flush check shifts after both resets have been
+  asserted and released.
+- Afterwards every flop, the phase flop included, holds scan data and the banks' contents are unknown.
+  Before functional use, lower ``scan_en``, return ``clk`` to 943 ps and assert both resets together as at
+  power-up.
+
+Each chain ends on a flop that reset initializes, so ``scan_out`` is known after reset in functional mode
+and carries no unknown into the chip. Its level is the inverse of that flop's reset value, through
+``QN``, and can be either. ``python3 checks/scan_flush/run.py --netlist NETLIST`` simulates a flush through
+every chain of a netlist. It reports each chain's length, its link inverters and whether the pattern
+arrives after exactly that many shift cycles, and it fails unless a passing chain runs through a clock
+gate whose functional enable is low. In the start-up check on the final run's placed netlist every scan output is known from the third cycle
+after both resets. The check does not report which level each one takes.
 
 Power
 -----
 
-``VDD`` and ``VSS`` come out as a mesh on M8 and M9 over the whole block, and the chip's grid connects to it
-from above. Signals stay on M1 to M7, so the chip can route over the block only on M8 and above where its own
-grid allows. The block's static IR-drop limit of 3% per rail is its own share, measured from feed points on
-a regular pitch on M9 that stand for the chip's bumps. The chip's grid drop down to those points adds to
-it and must come out of the chip's own share. Each SRAM bank is taken as 2.5 mW (an estimate).
+``VDD`` and ``VSS`` are the M9 straps of the block's mesh (1.6 um wide, 16.2 um apart per rail on M8 and
+M9), and the chip connects to them from above. We feed the grid in sign-off only at points that stand for
+the chip's flip-chip bumps, not at every strap. Each rail's bumps sit on a 40 um square lattice, the VSS
+lattice offset from the VDD lattice by half a pitch in x and y, so the array is made of staggered rows
+20 um apart. Each bump has a 16 um landing pad, and the array is centred on the die.
 
-Views
------
+``flow/power/feed_points.py`` reads the die and the M9 straps from a layout, places this array and puts a
+feed point at both ends and the middle of every M9 strap of the bump's rail under its pad. It prints the
+``[power]`` table of the sign-off configuration, which holds 36 points per rail from 12 VDD and 8 VSS
+bumps. The drop depends on where the array falls (Rigaudon-LTA specification, section "Power feed"). If
+the chip's bumps fall elsewhere on the block, the table is made again with ``--shift X Y`` or ``--pitch``
+and the sign-off ``ir`` check is run again.
 
-The views are written from the routed block by ``make views`` into ``build/views/`` and read back by
-``make views-check``.
+The static IR-drop limit is 3% per rail, 21 mV of the 0.70 V supply at the TT power corner. It is the
+block's own share, counted from the bump points on M9 down to the cells. The drop in the package, the
+bumps and the chip's supply network above M9 adds to it and must fit in the chip's own share. Inside the
+block the drop in the final sign-off run is 2.51% (17.5 mV) on VDD, worst at ``g_lane[4].u_lane.u_pong``,
+and 2.54% (17.8 mV) on VSS, worst at ``g_lane[3].u_lane.u_pong``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 32 50
+Sign-off counts each bank at its view's own clock-pin power plus the 2.5 mW that the locked limits add,
+about 8.3 mW a bank (runs record "Recorded sign-off run"), where the specification takes a bank as
+2.5 mW. The bank view is a typical-only model, so the bank power and every figure built on it, the block
+power and the IR drop among them, are estimates. The block takes 99.8 mW at TT on the testbench's workload in the final sign-off run, 83.4 mW of it in the
+banks.
 
-   * - view
-     - file
-     - source
-   * - GDS
-     - ``rigaudon_lta.gds``
-     - final layout, the SRAM macros as the kit's abstracts
-   * - LEF
-     - ``rigaudon_lta.lef``
-     - abstract of the routed block, pins on their edges, VDD and VSS
-   * - netlist
-     - ``rigaudon_lta.v``, ``rigaudon_lta_pg.v``
-     - final netlist with scan chains and clock tree; the second keeps supplies and physical cells
-   * - SPEF
-     - ``rigaudon_lta.spef``
-     - OpenRCX extraction of the routed block, one set of rules for every corner
-   * - Liberty
-     - ``rigaudon_lta_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model per corner, each written in a session with only that corner's libraries loaded
-   * - SDC
-     - ``rigaudon_lta.sdc``
-     - the block's functional constraints as used in sign-off; the shift constraints stay in
-       ``flow/constraints/shift.sdc``
+Views and corners
+-----------------
 
-The models are written without a port driving cell and with the block's clock tree propagated, so every
-clock-to-output and setup figure includes the block's insertion delay (229 to 328 ps at SS). The register
-clock is made inside the block, so the models time the ``csr_*`` pins against ``clk``. The chip's
-constraints must give those paths two ``clk`` periods for setup and one for hold, on the ``clk`` edges that
-``csr_clk_phase`` marks. The SRAM paths rest on a typical-only view at every corner.
+``make views`` writes the hand-off views from the routed block into ``build/views/``, and with
+``VIEW_RESULTS`` set to the results folder of a finished run it takes them from that run and rebuilds
+nothing. Each view's header names the run and the script that wrote it. ``make views-check`` reads every
+view back in a session of its own. It compares the pins of the netlist, LEF, Liberty and GDS, traces the
+scan chains, compares each model with the routed block at its corner (within 2 ps, or 3% on the
+pessimistic side), checks the port budgets at SS and times the netlist with its SPEF and SDC in ``func``
+at SS and FF and in ``shift`` at SS. It fails on any miss and counts a step that does not finish as one.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
+==================================  ==============================================  ======================
+view                                content                                         corner and parasitics
+==================================  ==============================================  ======================
+``rigaudon_lta.gds``                final layout, banks as cells without layout     none
+``rigaudon_lta.lef``                abstract, pins on their edges, supplies on M9,  none
+                                    M1 to M9 blocked over the outline
+``rigaudon_lta.v``                  final netlist with the scan chains and clock    none
+                                    tree, physical-only cells left out
+``rigaudon_lta_pg.v``               power netlist, every cell with VDD and VSS      none
+``rigaudon_lta_SS.lib``, ``_TT``,   timing model in ``func``, clock tree included   the corner's cells,
+``_FF``                                                                             OpenRCX
+``rigaudon_lta_SS.spef``, ``_TT``,  OpenRCX extraction of the routed block          one extraction for
+``_FF``                                                                             every corner
+``rigaudon_lta_func.sdc``,          the block's constraints per mode, as in         written at SS
+``_shift.sdc``                      sign-off
+==================================  ==============================================  ======================
 
-   * - SS model, 5 fF load (first routed block)
-     - figure
-     - limit
-   * - ``clk`` to ``prod_ready``
-     - 461 ps
-     - 943 - 613 + insertion
-   * - ``clk`` to ``rec_tvalid``
-     - 445 ps
-     - 943 - 425 + insertion
-   * - ``prod_valid`` setup
-     - -127 ps
-     -
-   * - ``rec_tready`` setup
-     - 45 ps
-     -
+The cell libraries are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) corners, and
+each model is written in a session with only its corner's libraries loaded. The kit has one set of
+extraction rules, so each corner's SPEF is the same file. Sign-off times both modes at all three corners
+with 5% OCV on cells and nets. The kit set-up scripts, the sign-off configuration and the RC correlation
+and stage-margin records are handed over with the views. The worst slacks of the final sign-off run are:
 
-The SPEF leaves 510 drivers unannotated when read onto the written netlist, which has not been looked
-into. The hand-off SDC carries ``-reference_pin`` on register clock pins inside the block, so it serves
-with the netlist and not with the Liberty view alone.
+======  ===========  ==========  ===========  ==========
+corner  func setup   func hold   shift setup  shift hold
+======  ===========  ==========  ===========  ==========
+SS      +26.9 ps     +0.7 ps     +444.9 ps    +0.1 ps
+TT      +128.3 ps    +4.3 ps     +462.2 ps    +4.0 ps
+FF      +168.7 ps    +3.0 ps     +470.8 ps    +2.8 ps
+======  ===========  ==========  ===========  ==========
 
-The kit set-up scripts, the block's sign-off configuration and the RC correlation and stage-margin records
-are handed over with the views.
+The hold at SS is thin on one path, ``scan_in[0]`` into the first flop of chain 0.
+
+Limits of the models
+--------------------
+
+- The banks have a typical view only, used at every corner. The SDC doubles the cell derate on them (10%
+  early and late against 5%), and every timing or power figure that rests on a bank is an estimate. The
+  model marks as an estimate every pin whose path starts or ends at a bank.
+- The Liberty model covers ``func`` only, with ``scan_en`` at 0. Shift is timed with the netlist, its SPEF
+  and the ``shift`` SDC.
+- The model times the ``csr_*`` pins against ``clk`` and knows nothing of the register clock edges, so the
+  chip adds the multicycle paths under "Clocks".
+- The model includes the block's clock tree and must be timed with ``clk`` propagated. It carries no OCV
+  derate and no uncertainty, which the chip adds. A chip that applies more than the block's 5% OCV
+  re-times the block from its netlist and SPEF.
+- Each output has one clock-to-output table, so its early arrival equals its late one. A hold check at a
+  chip flop fed by a block output is optimistic with the model, and is made with the netlist and SPEF.
+- The SDC was written at SS, and its port delays refer to register clock pins inside the block chosen at
+  that corner. It serves with the netlist, not with the Liberty model alone.
+- The banks have no layout in the kit, so the GDS holds them as empty cells.
+- In the SPEF only drivers with an open output (the clock tree's dummy loads) are left without
+  parasitics. ``make views-check`` fails on any other.
+- The IR drop and the power rest on the estimated bank power above.
+- On the final sign-off run the model's hold requirement at ``csr_araddr[6:0]`` is 2.2 to 4.3 ps lower
+  than the block's, and ``make views-check`` fails these pins against its 2 ps tolerance (runs record
+  "Hand-off views"). A chip that times the read address with the model adds 5 ps to its hold
+  requirement there, or times it with the netlist and SPEF.

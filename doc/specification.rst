@@ -388,6 +388,24 @@ The counts come from the flow's own synthesis (clock gates inferred, before scan
 and the planned size of the block is corrected to about 31,000 synthesized cells and ten banks. The
 sign-off file keeps the specification's cell bound of 96,000, which the count is well inside.
 
+Measured on the final sign-off run (``make signoff`` from a clean checkout of sources f0b2c56, runs record
+"Final sign-off run"):
+
+================================  ==========================================================
+figure                            final run
+================================  ==========================================================
+synthesized cells                 31,414 (29,703 logic cells, 6,859 flops, 85 clock gates)
+die                               101.364 x 140.310 um, 14,222 um\ :sup:`2` (goal at most 14,250)
+core                              97.308 x 136.080 um, 13,242 um\ :sup:`2`
+arrangement                       three rows of lane blocks (two, one, two), channels 18.9 um
+placed cells                      36,714, of which 3,838 hold buffers
+cell area                         5,408 um\ :sup:`2` of cells and 2,809 um\ :sup:`2` of banks
+utilization                       54.1% at the start, 62.8% routed
+scan chains                       8, of 857 or 858 flops
+routed signal wire                195 mm, M2 to M7
+power at TT on the workload       99.8 mW, 83.4 mW of it in the banks (estimate)
+================================  ==========================================================
+
 Throughput
 ----------
 
@@ -437,6 +455,14 @@ Our own scripts cover what the command does not measure:
 - a short four-state simulation in which no control output is unknown after reset;
 - the per-layer RC correlation on M2 to M7 against OpenRCX (10% mean error on nets longer than 20 um);
 - the stage margin correlation on the 500 worst endpoints (25 ps).
+
+The RC correlation compares the global-route estimate of each net's wire delay with the extracted one, at
+the load with the largest extracted delay. A layer's mean error is the signed mean of (predicted -
+extracted) / extracted over the nets that the layer carries, and its magnitude must be at most 10% on
+every layer with 50 such nets or more. The mean absolute error and the 10th and 90th percentiles are
+reported beside it to show the scatter, and are not judged. The per-layer values are fitted on a routed
+run other than the one judged. A stage margin is judged as the mean, over the 500 worst sign-off setup
+endpoints, of the stage's slack estimate less its margin less the sign-off slack.
 
 CI runs the design and bench checks, ``signoff run --early`` on the placed design, the flow through global
 placement, and the floorplan check on every landing. ``make signoff`` rebuilds from a clean checkout to GDS

@@ -22,8 +22,32 @@ route_ports              placement   +71.5     0         not run    not run   no
 route_ports              CTS         +45.6     0         +8.3       not run   not run   not recorded
 route_ports              global rt   +25.6     0         not run    0         not run   8,507 (64%)
 route_ports              GDS         +19.3     0         +2.2       0         0         8,507 (64%)
+pdn_bank_straps          placement   +72.7     0         not run    not run   not run   7,745 (59%)
+pdn_bank_straps          CTS         +67.7     0         +7.9       not run   not run   8,023 (61%)
+pdn_bank_straps          global rt   +41.5     0         +9.8       0         not run   8,500 (64%)
+pdn_bank_straps          GDS         +42.8     0         +2.8       0         0         8,500 (64%)
+intermediate             placement   +82.8     0         not run    not run   not run   7,758 (59%)
+intermediate             CTS         +57.0     0         +8.3       not run   not run   8,039 (61%)
+intermediate             global rt   +15.2     0         +9.7       0         not run   8,290 (63%)
+intermediate             GDS         +27.7     0         +3.4       0         0         8,290 (63%)
+tree_balance_levels      CTS         +57.0     0         +8.3       not run   not run   8,039 (61%)
+final                    placement   +97.5     0         not run    not run   not run   7,757 (59%)
+final                    CTS         +30.2     0         +7.7       not run   not run   8,036 (61%)
+final                    global rt   +21.5     0         +10.0      0         not run   8,318 (63%)
+final                    GDS         +26.9     0         +0.5       0         0         8,318 (63%)
 =======================  ==========  ========  ========  =========  ========  ========  =============
 
 The second clock tree run was stopped during repair, and its figures are the repair's last line. Sign-off
 on the routed layouts gave +34.9 ps of setup and +2.8 ps of hold (``route_first``) and +19.3 ps and
 +1.0 ps (``route_ports``, the current base), with no DRC marker outside the kit's stock rules in either.
+
+The bank-strap run (``pdn_bank_straps``) is the recorded sign-off run of sources 5c529ec. The
+intermediate run (flow variant ``int``, sources 01074e8) has the forward select per field, the chains
+stitched by clock gate, the per-layer RC of the first fit and the stage margins applied; its layout was
+used to fit the per-layer RC and to set the stage margins of the final run, and it passed every sign-off
+check but the record (runs records "Hold buffers by class", "RC correlation" and "Stage margins").
+``tree_balance_levels`` built the intermediate run's tree again with ``-balance_levels`` and gave the same
+database. The final run is ``make signoff`` from a clean checkout of sources f0b2c56 (runs record "Final
+sign-off run"); its first attempt, from sources 94ade54, built the same database. The
+GDS rows of the last three runs give the flow's own final report, whose hold is the worst of both corners
+in one session; sign-off gave +3.4 ps (intermediate) and +0.1 ps (final) for hold, with setup as above.

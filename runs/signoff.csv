@@ -1,16 +1,16 @@
 name,figure,value
 rigaudon_lta,bench_products_per_kcycle,5000
 rigaudon_lta,bench_records_per_kcycle,1000
-rigaudon_lta,cell_area_um2,5590.72
-rigaudon_lta,core_area_um2,13200.7
-rigaudon_lta,die_area_um2,14193
+rigaudon_lta,cell_area_um2,5408.39
+rigaudon_lta,core_area_um2,13241.7
+rigaudon_lta,die_area_um2,14222.4
 rigaudon_lta,excepted_endpoints,8
 rigaudon_lta,exceptions,5
-rigaudon_lta,hold_slack_ns,0.002849
+rigaudon_lta,hold_slack_ns,0.0001
 rigaudon_lta,max_delays_ns,0.5
 rigaudon_lta,period_ns,0.943
-rigaudon_lta,power_mw,99.9704
-rigaudon_lta,setup_slack_ns,0.042849
-rigaudon_lta,synth_cells,31274
-rigaudon_lta,timed_endpoints,36298
-rigaudon_lta,wire_length_um,192503
+rigaudon_lta,power_mw,99.8495
+rigaudon_lta,setup_slack_ns,0.026859
+rigaudon_lta,synth_cells,31414
+rigaudon_lta,timed_endpoints,36498
+rigaudon_lta,wire_length_um,195314

@@ -1,23 +1,21 @@
 Hand-off views
 ==============
 
-The hand-off views of ``rigaudon_lta`` were written from the routed database of the recorded sign-off
-run, sources 5c529ec (the base run, ``build/flow/results/asap7/rigaudon_lta/base``), and read back in
-sessions of their own. Every figure below comes from that database and is reproduced by:
+The hand-off views of ``rigaudon_lta`` are written from the routed database of the final sign-off run
+(``make signoff`` from a clean checkout, runs record "Final sign-off run") and read back in sessions of
+their own. Every figure below comes from that database and is reproduced by:
 
 .. code-block:: text
 
-   make views VIEW_RESULTS=$PWD/build/flow/results/asap7/rigaudon_lta/base \
-     VIEW_RUN="recorded sign-off run, sources 5c529ec"
    make views-check VIEW_RESULTS=$PWD/build/flow/results/asap7/rigaudon_lta/base \
-     VIEW_RUN="recorded sign-off run, sources 5c529ec"
+     VIEW_RUN="final run, sources f0b2c56"
 
 ``VIEW_RESULTS`` takes the views from a finished run as it stands. Without it, ``make views`` follows
 the flow's own run, so any flow stage whose inputs have changed is rebuilt first. The results are copied
 into ``build/views/source/`` with their checksums before anything is written. ``make views-check``
-writes its figures to ``build/views/views_check.txt``, and the tables below are taken from it. When the
-views are rebuilt from a new run, that file gives the new figures in the same form. This run wrote to
-``build/views7`` (``VIEWS=build/views7``).
+writes its figures to ``build/views/views_check.txt``, and the tables below are taken from it. The views
+were first built and checked on the recorded sign-off run (sources 5c529ec), where every comparison
+passed. On the final run the check fails on 22 arcs of the register port's read address, given below.
 
 Views
 -----
@@ -89,32 +87,31 @@ Read-back
 ---------
 
 ``make views-check`` reads every view in a session of its own and fails on any miss, on a warning, and on
-a step that does not finish. It gave:
+a step that does not finish. On the final run it gave:
 
 .. code-block:: text
 
-   netlist: 39305 instances, 457 ports as the LEF pins, 8 scan chains of 852 to 853 flops holding all 6819 scan flops
-   power netlist: 79626 instances with VDD and VSS on every cell, 39305 of them with logic
-   GDS: top rigaudon_lta, 101.260 x 140.164 um as the LEF size, 130 cells, without layout: fakeregfile_128x64
-   Liberty SS: 457 pins as the LEF, 0.63 V 100.0 C as the SS cells, clock tree 258.63 to 339.76 ps, 0 pins marked as estimates
-   Liberty TT: 457 pins as the LEF, 0.70 V 25.0 C as the TT cells, clock tree 193.52 to 254.03 ps, 0 pins marked as estimates
-   Liberty FF: 457 pins as the LEF, 0.77 V 0.0 C as the FF cells, clock tree 156.57 to 205.91 ps, 0 pins marked as estimates
-   SPEF SS on the routed database: 505 drivers without parasitics, all with an open output
-   netlist, SPEF and func SDC at SS: worst setup slack 42.85 ps, worst hold slack 20.20 ps, 0 unconstrained endpoints (2 bounded by set_max_delay alone)
-   netlist, SPEF and func SDC at FF: worst setup slack 168.35 ps, worst hold slack 2.85 ps, 0 unconstrained endpoints (2 bounded by set_max_delay alone)
-   netlist, SPEF and shift SDC at SS: worst setup slack 451.02 ps, worst hold slack 20.20 ps, 0 unconstrained endpoints (2 bounded by set_max_delay alone)
-   views-check: PASS
+   netlist: 36724 instances, 457 ports as the LEF pins, 8 scan chains of 857 to 858 flops holding all 6859 scan flops
+   power netlist: 78115 instances with VDD and VSS on every cell, 36724 of them with logic
+   GDS: top rigaudon_lta, 101.364 x 140.310 um as the LEF size, 132 cells, without layout: fakeregfile_128x64
+   Liberty SS: 457 pins as the LEF, 0.63 V 100.0 C as the SS cells, clock tree 252.50 to 352.00 ps, 0 pins marked as estimates
+   Liberty TT: 457 pins as the LEF, 0.70 V 25.0 C as the TT cells, clock tree 189.67 to 261.40 ps, 0 pins marked as estimates
+   Liberty FF: 457 pins as the LEF, 0.77 V 0.0 C as the FF cells, clock tree 153.76 to 209.73 ps, 0 pins marked as estimates
+   SPEF SS on the routed database: 502 drivers without parasitics, all with an open output
+   netlist, SPEF and func SDC at SS: worst setup slack 26.86 ps, worst hold slack 0.74 ps, 0 unconstrained endpoints (2 bounded by set_max_delay alone)
+   netlist, SPEF and func SDC at FF: worst setup slack 166.63 ps, worst hold slack 4.20 ps, 0 unconstrained endpoints (2 bounded by set_max_delay alone)
+   netlist, SPEF and shift SDC at SS: worst setup slack 444.88 ps, worst hold slack 0.10 ps, 0 unconstrained endpoints (2 bounded by set_max_delay alone)
+   views-check: FAIL, 22 misses
 
 The LEF and each Liberty model are read together in OpenROAD and linked as one instance. The netlist is
 linked against the kit's LEFs and the block LEF, and its chains are traced from ``scan_in`` to
-``scan_out`` through buffers, inverters and scan flops. The 505 drivers without parasitics are the clock
-tree's dummy loads, whose outputs are open. The Rigaudon-LTA integration notes had left 510 of them on
-the first routed block unexplained.
+``scan_out`` through buffers, inverters and scan flops. The 502 drivers without parasitics are the clock
+tree's dummy loads, whose outputs are open.
 
-The netlist, SPEF and SDC read together give the worst setup slack at SS and hold slack at FF that
-sign-off gave on the same run (+42.8 ps and +2.8 ps), which we compared by eye. The two endpoints left
-out of the unconstrained count are the first stages of the reset synchronizers, which only
-``set_max_delay`` bounds.
+The netlist, SPEF and SDC read together give the worst setup and hold slacks at SS that sign-off gave on
+the same run (+26.9 ps, +0.7 ps in ``func`` and +0.1 ps in ``shift``). At FF the session gives +4.2 ps of
+hold where sign-off gives +3.0 ps. The two endpoints left out of the unconstrained count are the first
+stages of the reset synchronizers, which only ``set_max_delay`` bounds.
 
 Model against the block
 -----------------------
@@ -133,28 +130,42 @@ picosecond or two either way. At an output the driver no longer sees the wire's 
 can only come out later, by close to 3% on the longest port nets (``csr_clk_phase``, ``rec_tvalid``).
 An optimistic error of 2 ps is under a tenth of the 28 ps setup uncertainty.
 
-======  ===============  =====  ======================  ======================  ======
-corner  figure           ports  lowest                  highest                 result
-======  ===============  =====  ======================  ======================  ======
-SS      setup            274    +0.08 (prod_addr[10])   +1.57 (csr_araddr[6])   pass
-SS      hold             272    -1.86 (csr_wdata[19])   -0.56 (prod_im[25])     pass
-SS      clock to output  175    +0.40 (rec_tdata[112])  +12.91 (csr_clk_phase)  pass
-TT      setup            274    +0.07 (prod_addr[19])   +1.92 (csr_araddr[3])   pass
-TT      hold             272    -1.78 (csr_araddr[5])   -0.40 (prod_im[38])     pass
-TT      clock to output  175    +0.23 (rec_tdata[18])   +8.41 (csr_clk_phase)   pass
-FF      setup            274    +0.05 (prod_addr[19])   +1.84 (csr_araddr[3])   pass
-FF      hold             272    -1.60 (csr_araddr[2])   -0.29 (prod_re[19])     pass
-FF      clock to output  175    +0.17 (rec_tdata[18])   +5.91 (csr_clk_phase)   pass
-======  ===============  =====  ======================  ======================  ======
+======  ===============  =====  =====================  ======================  =========
+corner  figure           ports  lowest                 highest                 result
+======  ===============  =====  =====================  ======================  =========
+SS      setup            274    +0.08 (prod_im[2])     +4.40 (csr_araddr[0])   pass
+SS      hold             272    -4.30 (csr_araddr[0])  -0.56 (prod_addr[17])   7 outside
+SS      clock to output  175    +0.38 (rec_tdata[97])  +12.86 (csr_clk_phase)  pass
+TT      setup            274    +0.07 (prod_im[2])     +4.27 (csr_araddr[0])   pass
+TT      hold             272    -4.02 (csr_araddr[0])  -0.40 (prod_addr[17])   7 outside
+TT      clock to output  175    +0.25 (rec_tdata[97])  +8.37 (csr_clk_phase)   pass
+FF      setup            274    +0.05 (prod_addr[17])  +4.01 (csr_araddr[0])   1 outside
+FF      hold             272    -3.65 (csr_araddr[0])  -0.29 (prod_addr[17])   7 outside
+FF      clock to output  175    +0.17 (rec_tdata[97])  +5.89 (csr_clk_phase)   pass
+======  ===============  =====  =====================  ======================  =========
 
-A lower hold figure is optimistic, so the hold rows sit on the optimistic side, within 1.9 ps.
+.. code-block:: text
+
+   MISS SS: hold at csr_araddr[0] is 89.45 ps in the model, 93.75 ps in the block
+   MISS TT: hold at csr_araddr[0] is 73.51 ps in the model, 77.53 ps in the block
+   MISS FF: setup at csr_araddr[0] is 128.96 ps in the model, 124.95 ps in the block
+   MISS FF: hold at csr_araddr[0] is 68.04 ps in the model, 71.69 ps in the block
+   views-check: FAIL, 22 misses
+
+Every miss is on ``csr_araddr[6:0]``, and each of those pins is off in the same direction at setup and
+hold: the model's setup is 3 to 4.4 ps higher and its hold 2.2 to 4.3 ps lower than the block's, as if the
+model's data path from these pins were about 4 ps longer. On the recorded run the same pins were within
+1.9 ps. The hold side is optimistic, so a chip that times the register port's read address with the
+model must add 5 ps to its hold requirement there, or time it with the netlist and SPEF. We have not
+found the cause. These pins are timed against ``clk`` in the model and against ``csr_clk`` in the block,
+and their hold requirements (59 to 97 ps) are the largest of any input.
 
 Port budgets
 ------------
 
 The budgets are read from ``rigaudon_lta_func.sdc``: the ``clk`` period (943 ps), its setup uncertainty
 (28 ps), and each port's maximum delay with its reference register. The clock arrival at that register
-is taken from the block at SS under the model's conditions (307.8 ps). An input's setup on the SS
+is taken from the block at SS under the model's conditions (312.3 ps). An input's setup on the SS
 model, with the driver's delay, must not exceed the period less the uncertainty, the port delay and that
 arrival. An output's clock to output must not exceed the period less the uncertainty and the port delay,
 plus that arrival. The worst pin of each group:
@@ -162,12 +173,12 @@ plus that arrival. The worst pin of each group:
 ==============  =============  =====  =======  ======  =====  ======
 ports           worst port     delay  arrival  model   limit  margin
 ==============  =============  =====  =======  ======  =====  ======
-product inputs  prod_re[24]    613    307.8    -119.6  -5.8   +113.9
-rec_tready      rec_tready     425    307.8    37.5    182.2  +144.7
-prod_ready      prod_ready     613    307.8    496.3   609.8  +113.5
-rec_tvalid      rec_tvalid     425    307.8    451.3   797.8  +346.5
-rec_tdata       rec_tdata[90]  425    307.8    456.3   797.8  +341.4
-rec_tlast       rec_tlast      425    307.8    452.0   797.8  +345.8
+product inputs  prod_addr[33]  613    312.3    -100.7  -10.3  +90.4
+rec_tready      rec_tready     425    312.3    24.2    177.7  +153.5
+prod_ready      prod_ready     613    312.3    489.4   614.3  +124.9
+rec_tvalid      rec_tvalid     425    312.3    458.8   802.3  +343.6
+rec_tdata       rec_tdata[90]  425    312.3    533.2   802.3  +269.2
+rec_tlast       rec_tlast      425    312.3    483.5   802.3  +318.9
 ==============  =============  =====  =======  ======  =====  ======
 
 ``rec_tdata[95:92]`` are driven by constants and have no arc in the block or the model. These margins
@@ -176,7 +187,7 @@ are nominal, since the model carries no OCV. Sign-off checks the same budgets on
 A failing check
 ---------------
 
-With the fall setup of ``prod_re[24]`` in ``rigaudon_lta_SS.lib`` lowered by 20 ps (from -121.90 to
+On the recorded run, with the fall setup of ``prod_re[24]`` in ``rigaudon_lta_SS.lib`` lowered by 20 ps (from -121.90 to
 -141.90), ``make views-check`` failed:
 
 .. code-block:: text
@@ -198,8 +209,8 @@ Both models were then written again, byte for byte as before, and the check pass
 Not checked
 -----------
 
-- The model has one clock-to-output table per pin, so its early arrival is its late one. It arrives up
-  to 192 ps (SS) and 100 ps (FF) later than the block's earliest path, at ``csr_rresp[1]``. The chip's
+- The model has one clock-to-output table per pin, so its early arrival is its late one. On the final run it
+  arrives up to 156 ps (SS) and 80 ps (FF) later than the block's earliest path, at ``csr_rresp[1]``. The chip's
   hold checks at the block's outputs must therefore rest on the port budgets, whose minimum delays
   sign-off checks on the block, and not on the model.
 - The ``csr_*`` budgets, against ``csr_clk`` with two ``clk`` periods at the top, and the scan ports
@@ -212,7 +223,7 @@ Not checked
 Run times
 ---------
 
-On two jobs of one thread each, ``make views`` took 1 min 57 s (a model session about 56 s, an SDC
+On the recorded run, on two jobs of one thread each, ``make views`` took 1 min 57 s (a model session about 56 s, an SDC
 session about 27 s, the layout views 6 s). ``make views-check`` took between 2 min 34 s and 3 min 56 s
 over its last four runs, as the load of a flow run beside it changed, most of it in the three sessions
 that time the routed database (about 95 s each).
