@@ -13,6 +13,8 @@ ASAP7 with OpenROAD-flow-scripts for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 This is **release 1.0**. The block is signed off: `make signoff` from a clean checkout of commit f0b2c56
 gives **SIGNOFF PASS** (28 checks), every one of the project's own checks passes, and both flow results
 (RC correlation and stage margins) are met on that same run (runs record "Final sign-off run").
+`signoff run signoff/rigaudon_lta.toml --release` on that build at the release commit gives SIGNOFF PASS.
+The items that remain open are listed under Status, each with its figure.
 
 ## Targets and results
 
