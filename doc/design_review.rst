@@ -10,7 +10,8 @@ The tests are the testbench runs (``test=...``), the formal proof of the lane, t
 ``model/``, our own sign-off scripts and the flow checks. An entry is closed when its test passes in a full
 run. The final state is that of the final sign-off run (``make signoff`` from a clean checkout of sources
 f0b2c56, runs record "Final sign-off run") for the testbench, sign-off and the own checks, and of CI on the
-same sources for the model tests, the lane proof and the floorplan check. Every entry's test passes there.
+release commit, whose sources differ only in documents, for the model tests, the lane proof and the
+floorplan check. Every entry's test passes there.
 
 .. list-table::
    :header-rows: 1

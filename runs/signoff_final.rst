@@ -78,3 +78,15 @@ Limits in parentheses. The figures were written to ``runs/signoff.csv`` by this 
 
 Not checked on this run: the hand-off views, built and read back afterwards from this database with
 ``make views-check`` (runs record "Hand-off views"), which fails on 22 arcs of ``csr_araddr``.
+
+Release check
+-------------
+
+``signoff run signoff/rigaudon_lta.toml --release`` was run on the same build at the release commit
+(880ae17, whose sources differ from f0b2c56 only in documents and records):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rigaudon_lta: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
