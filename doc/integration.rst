@@ -277,5 +277,6 @@ Limits of the models
 - The IR drop and the power rest on the estimated bank power above.
 - On the final sign-off run the model's hold requirement at ``csr_araddr[6:0]`` is 2.2 to 4.3 ps lower
   than the block's, and ``make views-check`` fails these pins against its 2 ps tolerance (runs record
-  "Hand-off views"). A chip that times the read address with the model adds 5 ps to its hold
+  "Hand-off views"). These pins' nets carry 6 to 8 fF of wire to their port buffers, which the model
+  lumps onto the driver. A chip that times the read address with the model adds 5 ps to its hold
   requirement there, or times it with the netlist and SPEF.

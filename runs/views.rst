@@ -156,9 +156,14 @@ Every miss is on ``csr_araddr[6:0]``, and each of those pins is off in the same 
 hold: the model's setup is 3 to 4.4 ps higher and its hold 2.2 to 4.3 ps lower than the block's, as if the
 model's data path from these pins were about 4 ps longer. On the recorded run the same pins were within
 1.9 ps. The hold side is optimistic, so a chip that times the register port's read address with the
-model must add 5 ps to its hold requirement there, or time it with the netlist and SPEF. We have not
-found the cause. These pins are timed against ``clk`` in the model and against ``csr_clk`` in the block,
-and their hold requirements (59 to 97 ps) are the largest of any input.
+model must add 5 ps to its hold requirement there, or time it with the netlist and SPEF.
+
+The cause is the wire between each of these pins and its port buffer. In the final run's SPEF the nets of
+``csr_araddr[6:0]`` carry 6.3 to 7.9 fF, the largest of any port with an arc (under 1.1 fF on
+``csr_wdata[19]`` and ``prod_re[24]``, and 0.3 fF on ``csr_araddr[0]`` in the recorded run), because
+placement moved their port buffers away from the pins. The model lumps a port net onto its driver, so the
+driver sees the whole wire capacitance and the model's input edge is slower than the block's. Keeping the
+port buffers at their pins would remove it, but changes the layout and was not done in this release.
 
 Port budgets
 ------------

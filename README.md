@@ -63,8 +63,8 @@ Open, and known weaknesses:
   absolute error 14% to 24% per layer), and the bias of a layer moved by up to 15 points between runs.
 - `make views-check` fails on the final run on 22 arcs of `csr_araddr[6:0]`: the Liberty model's hold
   requirement there is 2.2 to 4.3 ps lower than the block's (tolerance 2 ps), and one setup at FF is 4.0
-  ps higher. The integration notes tell the chip to add 5 ps of hold there; the cause is not found (runs
-  record "Hand-off views").
+  ps higher. Their port buffers sit away from the pins (6 to 8 fF of wire), which the model lumps onto the
+  driver. The integration notes tell the chip to add 5 ps of hold there (runs record "Hand-off views").
 - The four-state start-up check runs on the synthesized netlist in place of the RTL, because Icarus stops
   at a member select in `lta_normalizer`.
 
