@@ -127,17 +127,23 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sig
 	@cat $(REPORTS)/6_final_timing.rpt
 
 # SIGN-OFF
-# Both the sign-off run and the own checks always run, and the target fails
-# if either fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Release 1.0 and its boundary ECO are both built and signed off, and the own
+# checks, the ECO's port check and the views' read-back run on the ECO's
+# layout. Every step runs, and the target fails if any fails.
+# SIGNOFF_ARGS=--record renews the ECO's rows of runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: final
+signoff: final eco
 	status=0; \
-	signoff run signoff/rigaudon_lta.toml --out $(BUILD)/signoff/rigaudon_lta $(SIGNOFF_ARGS) || status=1; \
-	checks/run_all.sh || status=1; \
+	signoff run signoff/rigaudon_lta.toml --out $(BUILD)/signoff/rigaudon_lta || status=1; \
+	signoff run signoff/rigaudon_lta_eco.toml --out $(BUILD)/signoff/rigaudon_lta-eco $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-check || status=1; \
+	FLOW_VARIANT=eco checks/run_all.sh || status=1; \
+	$(MAKE) --no-print-directory eco-survey || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
-checks: final
-	checks/run_all.sh
+checks: eco
+	FLOW_VARIANT=eco checks/run_all.sh
 
 # CHECKS
 floorplan-check: place
@@ -174,6 +180,9 @@ $(foreach lanes,3 4 5,$(eval count-$(lanes): ; $$(MAKE) --no-print-directory syn
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# BOUNDARY ECO
+include eco/eco.mk
 
 # HAND-OFF VIEWS
 include flow/views/views.mk

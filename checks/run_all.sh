@@ -2,23 +2,46 @@
 set -u
 cd "$(dirname "$0")/.."
 
-RESULTS=build/flow/results/asap7/rigaudon_lta/${FLOW_VARIANT:-base}
+VARIANT=${FLOW_VARIANT:-base}
+BASE_RESULTS=build/flow/results/asap7/rigaudon_lta/base
+RESULTS=build/flow/results/asap7/rigaudon_lta/$VARIANT
 WORK=build/checks
+SYNTH_RESULTS=$RESULTS
+UTILIZATION_ARGS=()
+RC_ARGS=()
+MARGIN_ARGS=()
+
+# ECO LAYOUT
+# The ECO changes no logic and has only a final layout, so the synthesized
+# netlist and the stage databases come from the base run. Its checks work in
+# a folder of their own to keep the base run's results.
+if [ "$VARIANT" = eco ]; then
+  SYNTH_RESULTS=$BASE_RESULTS
+  WORK=build/checks/eco
+  UTILIZATION_ARGS=(--synth "$BASE_RESULTS/1_synth.odb")
+  RC_ARGS=(--odb "$RESULTS/6_final.odb" --work "$WORK/rc_correlation")
+  MARGIN_ARGS=(--results "$BASE_RESULTS" --signoff-results "$RESULTS" --work "$WORK/stage_margins")
+  echo "eco: final layout $RESULTS/6_final.odb, synthesized netlist and stages from $BASE_RESULTS"
+fi
 mkdir -p "$WORK"
 
-SYNTH_NETLIST=$RESULTS/1_2_yosys.v
-if [ ! -f "$SYNTH_NETLIST" ] && [ -f "$RESULTS/1_synth.v" ]; then
-  SYNTH_NETLIST=$RESULTS/1_synth.v
+SYNTH_NETLIST=$SYNTH_RESULTS/1_2_yosys.v
+if [ ! -f "$SYNTH_NETLIST" ] && [ -f "$SYNTH_RESULTS/1_synth.v" ]; then
+  SYNTH_NETLIST=$SYNTH_RESULTS/1_synth.v
 fi
 PLACED_NETLIST=$WORK/scan_flush/placed.v
 
-LATEST_ODB=$RESULTS/3_place.odb
-for stage in 6_final 5_route 4_cts; do
-  if [ -f "$RESULTS/$stage.odb" ]; then
-    LATEST_ODB=$RESULTS/$stage.odb
-    break
-  fi
-done
+if [ "$VARIANT" = eco ]; then
+  LATEST_ODB=$RESULTS/6_final.odb
+else
+  LATEST_ODB=$RESULTS/3_place.odb
+  for stage in 6_final 5_route 4_cts; do
+    if [ -f "$RESULTS/$stage.odb" ]; then
+      LATEST_ODB=$RESULTS/$stage.odb
+      break
+    fi
+  done
+fi
 
 names=()
 results=()
@@ -46,15 +69,15 @@ check() {
 }
 
 # CHECKS
-check startup_rtl python3 checks/startup_sim/run.py --synth-netlist "$SYNTH_NETLIST"
-check startup_synth python3 checks/startup_sim/run.py --netlist "$SYNTH_NETLIST"
-check scan_flush python3 checks/scan_flush/run.py --odb "$LATEST_ODB"
-check startup_placed python3 checks/startup_sim/run.py --netlist "$PLACED_NETLIST"
-check vt_mix python3 checks/vt_mix.py "$LATEST_ODB"
-check clock_tree python3 checks/clock_tree.py "$LATEST_ODB"
-check utilization python3 checks/utilization.py "$LATEST_ODB"
-check rc_correlation python3 checks/rc_correlation.py
-check stage_margins python3 checks/stage_margins.py
+check startup_rtl python3 checks/startup_sim/run.py --synth-netlist "$SYNTH_NETLIST" --work "$WORK/startup_sim"
+check startup_synth python3 checks/startup_sim/run.py --netlist "$SYNTH_NETLIST" --work "$WORK/startup_sim"
+check scan_flush python3 checks/scan_flush/run.py --odb "$LATEST_ODB" --work "$WORK/scan_flush"
+check startup_placed python3 checks/startup_sim/run.py --netlist "$PLACED_NETLIST" --work "$WORK/startup_sim"
+check vt_mix python3 checks/vt_mix.py "$LATEST_ODB" --work "$WORK/vt_mix"
+check clock_tree python3 checks/clock_tree.py "$LATEST_ODB" --work "$WORK/clock_tree"
+check utilization python3 checks/utilization.py "$LATEST_ODB" "${UTILIZATION_ARGS[@]}"
+check rc_correlation python3 checks/rc_correlation.py "${RC_ARGS[@]}"
+check stage_margins python3 checks/stage_margins.py "${MARGIN_ARGS[@]}"
 
 # SUMMARY
 failed=0

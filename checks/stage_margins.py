@@ -53,7 +53,8 @@ def run_openroad(name, environment, work):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", default=str(ROOT / "build/flow/results/asap7/rigaudon_lta/base"))
-    parser.add_argument("--final", default="6_final.odb", help="sign-off database, in --results")
+    parser.add_argument("--final", default="6_final.odb", help="sign-off database, in --signoff-results")
+    parser.add_argument("--signoff-results", help="folder of the sign-off database; default: --results")
     parser.add_argument("--margins", default=str(ROOT / "flow/rc/stage_margins.toml"))
     parser.add_argument("--sdc", default=str(ROOT / "flow/constraints/func.sdc"))
     parser.add_argument("--layer-rc", default=str(ROOT / "build/platform/asap7/setRC.tcl"))
@@ -65,6 +66,7 @@ def main():
     args = parser.parse_args()
 
     results = Path(args.results)
+    signoff_results = Path(args.signoff_results or args.results)
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
@@ -76,7 +78,7 @@ def main():
             if not isinstance(entry, dict) or not isinstance(entry.get("margin_ps"), (int, float)) \
                     or not str(entry.get("basis", "")).strip():
                 raise ValueError(f"{args.margins}: [{stage}] needs margin_ps and basis")
-        needed = [results / args.final] + [results / f"{stage['database']}.odb" for stage in STAGES.values()]
+        needed = [signoff_results / args.final] + [results / f"{stage['database']}.odb" for stage in STAGES.values()]
         needed += [results / f"{stage['database']}.sdc" for stage in STAGES.values()]
         needed += [Path(args.sdc), Path(args.layer_rc), Path(args.rules)]
         missing = [str(path) for path in needed if not path.is_file()]
@@ -90,7 +92,7 @@ def main():
 
     # TIMING RUNS
     jobs = {
-        "signoff": {"SLACK_ODB": str(results / args.final), "SLACK_SDC": args.sdc, "SLACK_SLOW": slow,
+        "signoff": {"SLACK_ODB": str(signoff_results / args.final), "SLACK_SDC": args.sdc, "SLACK_SLOW": slow,
                     "SLACK_FAST": "", "SLACK_PARASITICS": "extracted", "SLACK_CLOCK_TREE_BUILT": "1",
                     "SLACK_RC": args.layer_rc, "SLACK_RULES": args.rules},
     }
@@ -122,6 +124,11 @@ def main():
         return 1
     print(f"sign-off: {args.final}, OpenRCX, slow corner; {len(worst)} worst endpoints, "
           f"slack {signoff[worst[0]]:.1f} to {signoff[worst[-1]]:.1f} ps")
+    # An ECO layout has no stages of its own. Its sign-off timing is then
+    # compared with the stages of the run that it started from.
+    if signoff_results != results:
+        print(f"stage databases from {results}, judged against the sign-off database "
+              f"{signoff_results / args.final}")
     print(f"{'stage':13} {'database':10} {'found':>5} {'est-so':>8} {'stdev':>6} {'margin':>7} {'optimism':>9} "
           f"{'limit':>6}  result")
     failed = False

@@ -37,6 +37,7 @@ step lane_proof sby -f -j 2 --prefix build/ci/formal_lane/lta_lane formal/lta_la
 
 # SIGN-OFF ON THE SOURCES
 step signoff_function signoff run signoff/rigaudon_lta.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_function -j 8
+step eco_config signoff validate signoff/rigaudon_lta_eco.toml
 
 # FLOW THROUGH PLACEMENT
 step flow make ci-flow

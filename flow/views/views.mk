@@ -6,20 +6,21 @@ VIEW_CHECKS := $(VIEWS)/check
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_THREADS ?= 1
-VIEW_RUN ?= flow run $(FLOW_VARIANT), sources $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+)
+VIEW_RUN ?= $(notdir $(VIEW_RESULTS)) results, sources $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+)
 
 VIEW_FILES := $(addprefix $(VIEWS)/rigaudon_lta,.gds .lef .v _pg.v) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rigaudon_lta_$(corner).lib $(VIEWS)/rigaudon_lta_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/rigaudon_lta_$(mode).sdc)
 
-# VIEW_RESULTS names the results folder of a finished run. The views are then
-# taken from it as it stands, and no flow stage is considered for a rebuild.
+# The hand-off views come from the boundary ECO's layout. VIEW_RESULTS names
+# the results folder of another finished run. The views are then taken from
+# it as it stands, and no flow stage is considered for a rebuild.
 ifdef VIEW_RESULTS
 VIEW_INPUTS := $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef
 VIEW_PLATFORM :=
 else
-VIEW_RESULTS := $(RESULTS)
-VIEW_INPUTS := $(RESULTS)/6_final.gds
+VIEW_RESULTS := $(ECO_RESULTS)
+VIEW_INPUTS := $(ECO_RESULTS)/6_final.gds
 VIEW_PLATFORM := $(PLATFORM_DIR)/config.mk
 endif
 

@@ -20,7 +20,7 @@ TOLERANCE_PS = 2.0
 TOLERANCE_PESSIMISTIC = 0.03
 
 # Kinds compared, and the sign of a pessimistic model error
-COMPARED = {"setup": 1, "hold": -1, "late": 1}
+COMPARED = {"setup": 1, "hold": 1, "late": 1}
 NAMES = {"setup": "setup", "hold": "hold", "late": "clock to output"}
 
 # PORT BUDGETS
