@@ -138,8 +138,8 @@ signoff: final eco
 	signoff run signoff/rigaudon_lta_eco.toml --out $(BUILD)/signoff/rigaudon_lta-eco $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
 	FLOW_VARIANT=eco checks/run_all.sh || status=1; \
-	$(MAKE) --no-print-directory eco-survey || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory eco-survey || status=1; \
 	exit $$status
 
 checks: eco

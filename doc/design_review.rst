@@ -187,6 +187,16 @@ floorplan check. Every entry's test passes there.
      - lane proof, lane unit test, testbench, mutants and coverage on the new RTL; runs record "Forward
        select per field"
      - passes
+   * - S7
+     - medium
+     - The Liberty view of release 1.0 put the hold requirement of ``csr_araddr[6:0]`` 2.2 to 4.3 ps below
+       the block's, against its 2 ps tolerance, and a chip timed with it would not see a hold miss of
+       that size. Placement had left these pins' buffers 38 um from the pins, and the view lumps the
+       pin net (6.3 to 7.9 fF) onto the driver.
+     - A bound of 3.4 fF on every pin net (specification, "Port buffers"), met on release 1.1 by a
+       boundary ECO on release 1.0's database that moves the 14 buffers over it beside their pins.
+     - ``make views-check`` on the ECO database, ``make eco-check``; runs record "Boundary ECO"
+     - passes on release 1.1
 
 Control mutant of the bank read enable
 --------------------------------------

@@ -22,9 +22,9 @@ south  99    AXI4-Lite ``csr_*`` (8-bit addresses, 32-bit data) and ``csr_clk_ph
 top    2     ``VDD`` and ``VSS``, the M9 straps of the block's mesh
 =====  ====  ==========================================================================================
 
-Every switching port meets a buffer just inside its pin. Signals use M1 to M7, and M8 and M9 carry only
-the block's power mesh. The abstract blocks every layer from M1 to M9 over the whole outline, so the chip
-routes no signal across the block.
+Every switching port meets a buffer near its pin, with at most 3.4 fF on the net between them. Signals
+use M1 to M7, and M8 and M9 carry only the block's power mesh. The abstract blocks every layer from M1 to
+M9 over the whole outline, so the chip routes no signal across the block.
 
 Clocks
 ------
@@ -213,7 +213,8 @@ banks.
 Views and corners
 -----------------
 
-``make views`` writes the hand-off views from the routed block into ``build/views/``, and with
+The views are those of release 1.1, written from the boundary ECO's database
+(``build/flow/results/asap7/rigaudon_lta/eco``). ``make views`` writes them into ``build/views/``, and with
 ``VIEW_RESULTS`` set to the results folder of a finished run it takes them from that run and rebuilds
 nothing. Each view's header names the run and the script that wrote it. ``make views-check`` reads every
 view back in a session of its own. It compares the pins of the netlist, LEF, Liberty and GDS, traces the
@@ -275,8 +276,6 @@ Limits of the models
 - In the SPEF only drivers with an open output (the clock tree's dummy loads) are left without
   parasitics. ``make views-check`` fails on any other.
 - The IR drop and the power rest on the estimated bank power above.
-- On the final sign-off run the model's hold requirement at ``csr_araddr[6:0]`` is 2.2 to 4.3 ps lower
-  than the block's, and ``make views-check`` fails these pins against its 2 ps tolerance (runs record
-  "Hand-off views"). These pins' nets carry 6 to 8 fF of wire to their port buffers, which the model
-  lumps onto the driver. A chip that times the read address with the model adds 5 ps to its hold
-  requirement there, or times it with the netlist and SPEF.
+- The model lumps each pin net onto the cell that drives it. With every pin net at or under 3.4 fF,
+  ``make views-check`` finds every arc within its tolerance at SS, TT and FF on release 1.1 (runs record
+  "Boundary ECO"). Release 1.0's model was outside it at ``csr_araddr[6:0]`` and must not be used.

@@ -271,6 +271,30 @@ at five lanes").
 The channel came out narrower than the plan's 24 to 40 um because a lane synthesized to about 290 um\ :sup:`2`
 of cells, scan flops included, against the plan's larger estimate.
 
+Port buffers
+~~~~~~~~~~~~
+
+Every signal pin has one cell on its net, the port buffer (a hold buffer where hold repair put one in
+front). The Liberty view that ``write_timing_model`` writes lumps the pin net onto that cell, so the view's
+port figures drift from the block's as the pin net grows. We therefore bound the pin net:
+
+- The pin net of every signal port must stay at or below **3.4 fF** of extracted capacitance (about 20 um
+  of wire).
+- Every path from an input or to an output must have at least **2 ps** of hold slack at SS and at FF in
+  both modes. This is the view's own tolerance, so that a view within its tolerance can never hide a hold
+  miss of the block.
+
+The bound comes from the survey of release 1.0 (runs record "Boundary ECO"). There the view left its 2 ps
+tolerance on every input whose pin net carried 6.3 fF or more. A straight line through the share of the
+tolerance that each port uses, against its pin-net capacitance, reaches the full tolerance at 4.58 fF, with
+a scatter of 0.57 fF about it. The bound is that load less twice the scatter. The survey shows that the pin
+net's Elmore delay predicts the drift better than its capacitance (correlation 0.99 against 0.92), but the
+capacitance is the figure that a placement script and a chip team can both read from an extraction.
+
+Release 1.0 broke the bound on 14 ports (``csr_araddr[7:0]``, ``csr_awaddr[5:2]``, ``csr_clk_phase`` and
+``rec_tvalid``), with 3.6 to 7.9 fF, because placement left their buffers 23 to 38 um from the pins. The
+boundary ECO moves those 14 buffers beside their pins.
+
 Clock tree and power
 --------------------
 
@@ -475,7 +499,40 @@ The RTL is frozen at commit 08dd0c0, after the first routed block passed sign-of
 drop with no RTL finding. A later RTL change needs a reason from a sign-off report, a review finding or a
 failing test, and is recorded with that reason in the design review.
 
-One change has been made since the freeze, at commit 3609983. The worst setup path after extraction on
+One change has been made since the freeze, at commit 3609983.
+
+Boundary ECO
+------------
+
+Release 1.1 is release 1.0's routed database with a boundary ECO applied to it. The RTL, the flow and
+the release 1.0 build stay as they were, so ``make`` still rebuilds release 1.0 exactly, and the ECO
+(``eco/``) reads that database. It moves the port buffers whose pin nets break the bound under "Port
+buffers" beside their pins, adds a hold cell where a port path has under 2.5 ps of hold in a mode at a
+corner (2 ps and a margin of 0.5 ps for the ECO's own rerouting), and reroutes only the nets that it
+touches. It has its own sign-off configuration, with the same limits, a frozen table and these targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - figure
+     - target
+     - basis
+   * - cells moved
+     - at most 14
+     - one port buffer for each of the 14 ports over the pin-net bound
+   * - cells added
+     - at most 1
+     - one hold cell for each port under 2.5 ps of hold in release 1.0 (``scan_in[0]``, 0.10 ps in
+       ``shift`` at SS)
+   * - nets rerouted
+     - at most 34
+     - the input and output nets of each moved cell and of the hold cell (30), and four released nets
+       that the new wires pass too close to (listed in ``eco/freed_nets.txt``)
+   * - setup slack at SS
+     - at least +21.9 ps
+     - release 1.0's +26.9 ps less 5 ps
+ The worst setup path after extraction on
 the recorded sign-off run was the lane's accumulate loop, whose registered forward select drove all 64
 operand bits (runs record "Forward select per field"). The select is now registered once per field, and
 the lane proof, testbench, mutants and coverage were run again on the new RTL.

@@ -20,7 +20,7 @@ ECO_PORT_HOLD_PS := 2.0
 
 $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.spef: $(RELEASE_RESULTS)/6_final.gds ;
 
-$(ECO_WORK)/flow_files.txt: $(PLATFORM_DIR)/config.mk flow/config.mk eco/eco.mk
+$(ECO_WORK)/flow_files.txt: $(PLATFORM_DIR)/config.mk flow/config.mk
 	@mkdir -p $(@D)
 	$(ORFS) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
 	  print-PLATFORM_TCL print-FASTROUTE_TCL print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MIN_CLK_ROUTING_LAYER \
@@ -48,9 +48,10 @@ $(eval $(call port_figures,eco,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final
 eco-timing: $(call ECO_TIMING_FILES,release)
 
 # PLAN
-$(ECO_WORK)/plan.txt: $(ECO_WORK)/pin_nets_release.tsv $(call ECO_TIMING_FILES,release) eco/plan.py eco/eco.mk
+$(ECO_WORK)/plan.txt: $(ECO_WORK)/pin_nets_release.tsv $(call ECO_TIMING_FILES,release) eco/plan.py eco/eco.mk \
+  eco/freed_nets.txt
 	python3 eco/plan.py --pin-nets $< --timing $(ECO_TIMING) --bound-ff $(ECO_PIN_NET_BOUND_FF) \
-	  --hold-ps $(ECO_PORT_HOLD_PS) --plan $@
+	  --hold-ps $(ECO_PORT_HOLD_PS) --free eco/freed_nets.txt --plan $@
 
 # EDITS AND ROUTING
 # Three sessions: the edits and the incremental global route, the detailed
@@ -101,15 +102,15 @@ eco-check: $(call ECO_TIMING_FILES,release) $(call ECO_TIMING_FILES,eco) $(ECO_W
 	  $(if $(wildcard $(BUILD)/signoff/rigaudon_lta-eco/report.json),--signoff $(BUILD)/signoff/rigaudon_lta-eco/report.json)
 
 # SURVEY
-# The release's pin nets against its timing model, before and after the ECO.
-# The release's views-check misses on csr_araddr, which is what the ECO
-# mends, so its verdict does not stop the survey.
+# The release's pin nets against its timing model, and the ECO's against its
+# own. The release's views-check misses on csr_araddr, which is what the ECO
+# mends, so its verdict does not stop the survey. The ECO's views must have
+# been checked first (make views-check).
 eco-survey: $(ECO_WORK)/pin_nets_release.tsv $(ECO_WORK)/pin_nets_eco.tsv $(call ECO_TIMING_FILES,release)
 	-$(MAKE) --no-print-directory views-check VIEWS=$(RELEASE_VIEWS) VIEW_RESULTS=$(RELEASE_RESULTS)
 	python3 eco/survey.py --table $(ECO_WORK)/pin_nets_release.tsv --checks $(RELEASE_VIEWS)/check \
 	  --timing $(ECO_TIMING) --bound $(ECO_PIN_NET_BOUND_FF)fF --rst $(ECO_WORK)/survey_release.rst \
 	  > $(ECO_WORK)/survey_release.txt
-	$(MAKE) --no-print-directory views-check
 	python3 eco/survey.py --table $(ECO_WORK)/pin_nets_eco.tsv --checks $(VIEWS)/check \
 	  --bound $(ECO_PIN_NET_BOUND_FF)fF --rst $(ECO_WORK)/survey_eco.rst > $(ECO_WORK)/survey_eco.txt
-	grep '^survey:' $(ECO_WORK)/survey_release.txt $(ECO_WORK)/survey_eco.txt
+	grep -h '^survey:' $(ECO_WORK)/survey_release.txt $(ECO_WORK)/survey_eco.txt

@@ -38,8 +38,10 @@ source [flow_file FASTROUTE_TCL]
 # One line an edit, written by eco/plan.py:
 #   move PORT BUFFER
 #   hold PORT LOAD_PIN
+#   free NET
 set moves {}
 set holds {}
+set frees {}
 set stream [open $::env(ECO_PLAN)]
 foreach line [split [read $stream] "\n"] {
   set line [string trim [regsub {#.*$} $line ""]]
@@ -47,6 +49,7 @@ foreach line [split [read $stream] "\n"] {
   switch -- [lindex $line 0] {
     move { lappend moves [lrange $line 1 end] }
     hold { lappend holds [lrange $line 1 end] }
+    free { lappend frees [lindex $line 1] }
     default { error "$::env(ECO_PLAN): cannot read '$line'" }
   }
 }
@@ -163,6 +166,14 @@ foreach hold $holds {
   puts $summary [format "hold %s %s %s before %s, %d fillers cleared" $port_name $cell_name $hold_cell $load_name $removed]
 }
 
+# RELEASED NETS TO REROUTE
+foreach name $frees {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "plan: no routed net $name" }
+  touch $net
+  puts $summary "free $name"
+}
+
 # LEGALIZATION
 # Every cell but the moved and new ones is locked, so the legalizer can only
 # place those in the cleared sites.
@@ -228,16 +239,10 @@ foreach net $touched_nets {
 }
 global_route -end_incremental
 
-# The incremental global route leaves guides on every net, and the detailed
-# router reroutes every net that has guides. Only the touched nets keep them,
-# so every other wire stays as released.
+# Every touched net needs guides for the detailed router
 set unguided {}
-foreach net [$block getNets] {
-  if {[lsearch -exact $touched_nets $net] >= 0} {
-    if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
-    continue
-  }
-  $net clearGuides
+foreach net $touched_nets {
+  if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
 }
 if {[llength $unguided]} { error "global route left touched nets without guides: $unguided" }
 set stream [open $::env(ECO_TOUCHED) w]

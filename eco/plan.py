@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--bound-ff", type=float, required=True, help="largest pin-net capacitance, fF")
     parser.add_argument("--hold-ps", type=float, required=True, help="least hold slack of a port path, ps")
     parser.add_argument("--margin-ps", type=float, default=0.5, help="added to --hold-ps when choosing hold cells")
+    parser.add_argument("--free", help="released nets to reroute as well, one a line")
     parser.add_argument("--plan", required=True)
     args = parser.parse_args()
 
@@ -84,9 +85,18 @@ def main():
         lines.append(f"hold {port} {end}  # {slack:.2f} ps, {where}")
         holds += 1
 
+    freed = 0
+    if args.free:
+        lines.append(f"# released nets rerouted with the touched ones, from {args.free}")
+        for line in Path(args.free).read_text().splitlines():
+            name = line.split("#", 1)[0].strip()
+            if name:
+                lines.append(f"free {name}")
+                freed += 1
+
     Path(args.plan).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    print(f"plan: PASS {moves} port buffers to move, {holds} hold cells to add")
+    print(f"plan: PASS {moves} port buffers to move, {holds} hold cells to add, {freed} released nets to reroute")
     return 0
 
 

@@ -31,6 +31,14 @@ missing = sorted(touched - set(nets))
 if missing:
     sys.exit(f"eco: touched nets not in the database: {missing[:5]}")
 
+# The incremental global route leaves guides on every net, and the detailed
+# router reroutes every net that has guides, so in the scratch copy only the
+# touched nets keep theirs. The ECO database keeps them all, for the
+# estimates that read global routing.
+for name, net in nets.items():
+    if name not in touched:
+        net.clearGuides()
+
 # Regions that the touched nets may route in: their guides, widened
 regions = []
 for name in touched:
@@ -75,7 +83,8 @@ target_tech = target_db.getTech()
 
 
 def wire_shapes(wire):
-    """Each shape of a wire as (layer, box, via or None)."""
+    """Each shape of a wire as (layer, box, via or None), a via as its own
+    boxes, each with the via and its origin."""
     shapes = []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -89,41 +98,63 @@ def wire_shapes(wire):
                 via = shape.getTechVia() or shape.getVia()
                 for box in via.getBoxes():
                     shapes.append((box.getTechLayer(), (box.xMin() + x, box.yMin() + y, box.xMax() + x,
-                                                        box.yMax() + y), via))
+                                                        box.yMax() + y), (via, x, y)))
             else:
                 shapes.append((shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), None))
     return shapes
 
 
 # HELD WIRES
-# Every other wire shape that lies near a region becomes an obstruction on
-# its layer, vias as their cut and enclosure boxes. The shapes are read from
-# the ECO database, so that a region added later finds them too.
+# Every other wire shape that lies near a region is kept as a special wire of
+# its own net, vias whole, so that the router spaces the new wires from it by
+# every rule of the technology. Held as plain obstructions, one corner spacing
+# on M2 went unseen. The shapes are read from the ECO database, so that a
+# region added later finds them too.
 held = {}
 held_shapes = set()
 
 
+# A held net is also cut from its cell pins in the scratch copy. With them,
+# the router crashed while it wrote back the access points of a special
+# net's pins. Block pins stay, since the router crashed on one without a net.
+pins = {}
+
+
+def hold_net(name, net):
+    pins[name] = list(net.getITerms())
+    for term in pins[name]:
+        term.disconnect()
+    net.setSpecial()
+    held[name] = odb.dbSWire_create(net, "ROUTED")
+
+
 def hold_near():
     for name, net in nets.items():
-        if name in touched or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        if name in touched or net.getSigType() in ("POWER", "GROUND"):
             continue
         wire = target.findNet(name).getWire()
         if wire is None:
             continue
-        for layer, box, _ in wire_shapes(wire):
-            if layer is None or (name, layer.getName(), box) in held_shapes or not near(*box):
+        for layer, box, via in wire_shapes(wire):
+            key = (name, via[1:] if via else box)
+            if layer is None or key in held_shapes or not near(*box):
                 continue
-            held_shapes.add((name, layer.getName(), box))
-            scratch_layer = block.getTech().findLayer(layer.getName())
-            held.setdefault(name, []).append((layer.getName(), box,
-                                              odb.dbObstruction_create(block, scratch_layer, *box)))
+            held_shapes.add(key)
+            if name not in held:
+                hold_net(name, net)
+            if via is None:
+                odb.dbSBox_create(held[name], block.getTech().findLayer(layer.getName()), *box, "NONE")
+            elif isinstance(via[0], odb.dbTechVia):
+                odb.dbSBox_create(held[name], block.getTech().findVia(via[0].getName()), via[1], via[2], "NONE")
+            else:
+                sys.exit(f"eco: {name} has a block via near the touched nets, which is not held")
 
 
 for name, net in nets.items():
     if name not in touched and net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 hold_near()
-print(f"eco: {len(held)} nets held near the touched ones as {sum(map(len, held.values()))} obstructions", flush=True)
+print(f"eco: {len(held)} nets held near the touched ones as special wires", flush=True)
 
 # GUIDES OF A FREED NET
 # Each released shape widened to whole global-routing cells and two more on
@@ -142,9 +173,11 @@ def snap(low, high, lines, widen=0):
 
 
 def free(name):
-    for _, _, obstruction in held.pop(name):
-        odb.dbObstruction_destroy(obstruction)
     net = nets[name]
+    odb.dbSWire_destroy(held.pop(name))
+    net.clearSpecial()
+    for term in pins[name]:
+        term.connect(net)
     boxes = []
     for layer, box, via in wire_shapes(target.findNet(name).getWire()):
         x1, x2 = snap(box[0], box[2], grid_x, FREED_WIDEN)
@@ -187,11 +220,11 @@ for attempt in range(1, 4):
         break
     owners = set()
     for violation in found:
-        x1, y1, x2, y2 = violation["box"]
-        for name, shapes in held.items():
-            for layer, box, _ in shapes:
-                if layer == violation["layer"] and box[0] <= x2 and box[2] >= x1 and box[1] <= y2 and box[3] >= y1:
-                    owners.add(name)
+        for name in re.findall(r"net:(\S+)", violation.get("sources", "")):
+            name = name.replace("\\", "")
+            for held_name in held:
+                if held_name.replace("\\", "") == name:
+                    owners.add(held_name)
     if not owners or attempt == 3:
         sys.exit(f"eco: the detailed router left {len(found)} violations, see {report}")
     for name in sorted(owners):

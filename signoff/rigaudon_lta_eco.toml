@@ -15,17 +15,21 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the ECO only moves port buffers next to their pins and adds hold buffers on port nets of the release 1.0 layout, so the logic, the ports and their pins, the outline and the clock tree must stay as released"
 
 # ECO GOALS
+# Bounds from the specification, section "Boundary ECO": one moved buffer for
+# each of the 14 ports over the pin-net bound, one hold cell for the one port
+# path under 2.5 ps of hold, the two nets of each moved or added cell, and
+# the four released nets of eco/freed_nets.txt.
 [[goal]]
-figure = "cells_moved"                  # port buffers moved to their pins
-max = 16
+figure = "cells_moved"
+max = 14
 
 [[goal]]
-figure = "cells_added"                  # hold buffers on port nets
-max = 16
+figure = "cells_added"
+max = 1
 
 [[goal]]
-figure = "nets_rerouted"                # nets of the moved and added cells
-max = 64
+figure = "nets_rerouted"
+max = 34
 
 # Release 1.0 signed off at 0.0269 ns of setup slack in func at SS, and the
 # ECO may give up at most 5 ps of it.
