@@ -139,8 +139,8 @@ combinationally in its stall logic, so its 613 ps cover that logic and the wire 
 placed against the west edge. Inside, every product input goes into its port flop and ``prod_ready``
 comes from a flop at the pin, and sign-off holds every port register within 5% of the period (47.2 ps) of
 the mean clock arrival. ``make views-check`` compares each budget with the model at SS, and the worst
-margins on the final sign-off run are +90.4 ps for the product inputs (``prod_addr[33]``), +124.9 ps for
-``prod_ready``, +153.5 ps for ``rec_tready`` and +269.2 ps for the record outputs (``rec_tdata[90]``).
+margins on release 1.1 are +90.8 ps for the product inputs (``prod_addr[33]``), +124.9 ps for
+``prod_ready``, +154.4 ps for ``rec_tready`` and +269.1 ps for the record outputs (``rec_tdata[90]``).
 
 Scan
 ----
@@ -243,17 +243,19 @@ The cell libraries are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0
 each model is written in a session with only its corner's libraries loaded. The kit has one set of
 extraction rules, so each corner's SPEF is the same file. Sign-off times both modes at all three corners
 with 5% OCV on cells and nets. The kit set-up scripts, the sign-off configuration and the RC correlation
-and stage-margin records are handed over with the views. The worst slacks of the final sign-off run are:
+and stage-margin records are handed over with the views. The worst slacks of release 1.1, from the
+ECO's sign-off in the run of ``make signoff`` from a clean checkout of cfc3295, are:
 
 ======  ===========  ==========  ===========  ==========
 corner  func setup   func hold   shift setup  shift hold
 ======  ===========  ==========  ===========  ==========
-SS      +26.9 ps     +0.7 ps     +444.9 ps    +0.1 ps
-TT      +128.3 ps    +4.3 ps     +462.2 ps    +4.0 ps
-FF      +168.7 ps    +3.0 ps     +470.8 ps    +2.8 ps
+SS      +29.9 ps     +13.8 ps    +444.9 ps    +12.9 ps
+TT      +128.7 ps    +10.1 ps    +462.2 ps    +9.8 ps
+FF      +168.8 ps    +3.0 ps     +470.8 ps    +2.7 ps
 ======  ===========  ==========  ===========  ==========
 
-The hold at SS is thin on one path, ``scan_in[0]`` into the first flop of chain 0.
+Every path from or to a port has at least 2 ps of hold at SS and FF in both modes. The thinnest is
+``prod_valid[4]`` into its acceptance flop at FF.
 
 Limits of the models
 --------------------

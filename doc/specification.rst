@@ -293,7 +293,10 @@ capacitance is the figure that a placement script and a chip team can both read 
 
 Release 1.0 broke the bound on 14 ports (``csr_araddr[7:0]``, ``csr_awaddr[5:2]``, ``csr_clk_phase`` and
 ``rec_tvalid``), with 3.6 to 7.9 fF, because placement left their buffers 23 to 38 um from the pins. The
-boundary ECO moves those 14 buffers beside their pins.
+boundary ECO moves those 14 buffers to the nearest free sites, 2 to 10 um from their pins, which leaves
+0.2 to 1.7 fF on the pin nets. Lane 3's banks and their halos cover the register port's pins on the south
+edge, so no site lies directly beside them, and the ECO keeps its cells 2.5 um clear of each bank's pin
+side, where the banks' data wires fan in.
 
 Clock tree and power
 --------------------

@@ -35,6 +35,7 @@ final                    placement   +97.5     0         not run    not run   no
 final                    CTS         +30.2     0         +7.7       not run   not run   8,036 (61%)
 final                    global rt   +21.5     0         +10.0      0         not run   8,318 (63%)
 final                    GDS         +26.9     0         +0.5       0         0         8,318 (63%)
+boundary_eco             GDS         +29.9     0         +0.6       0         0         8,318 (63%)
 =======================  ==========  ========  ========  =========  ========  ========  =============
 
 The second clock tree run was stopped during repair, and its figures are the repair's last line. Sign-off
@@ -51,3 +52,8 @@ database. The final run is ``make signoff`` from a clean checkout of sources f0b
 sign-off run"); its first attempt, from sources 94ade54, built the same database. The
 GDS rows of the last three runs give the flow's own final report, whose hold is the worst of both corners
 in one session; sign-off gave +3.4 ps (intermediate) and +0.1 ps (final) for hold, with setup as above.
+
+The boundary ECO (runs record "Boundary ECO") starts from the final run's routed database, moves 14 port
+buffers, adds one hold cell and reroutes 34 nets, with no global-route overflow and no router violation.
+Its row gives the flow's own final report on the ECO's database. Sign-off gave +29.9 ps of setup and
++2.7 ps of hold (``shift``, FF) on it, in the run of ``make signoff`` from a clean checkout of cfc3295.

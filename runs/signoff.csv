@@ -14,3 +14,18 @@ rigaudon_lta,setup_slack_ns,0.026859
 rigaudon_lta,synth_cells,31414
 rigaudon_lta,timed_endpoints,36498
 rigaudon_lta,wire_length_um,195314
+rigaudon_lta-eco,bench_products_per_kcycle,5000
+rigaudon_lta-eco,bench_records_per_kcycle,1000
+rigaudon_lta-eco,cell_area_um2,5408.47
+rigaudon_lta-eco,core_area_um2,13241.7
+rigaudon_lta-eco,die_area_um2,14222.4
+rigaudon_lta-eco,excepted_endpoints,8
+rigaudon_lta-eco,exceptions,5
+rigaudon_lta-eco,hold_slack_ns,0.002746
+rigaudon_lta-eco,max_delays_ns,0.5
+rigaudon_lta-eco,period_ns,0.943
+rigaudon_lta-eco,power_mw,99.8494
+rigaudon_lta-eco,setup_slack_ns,0.029876
+rigaudon_lta-eco,synth_cells,31414
+rigaudon_lta-eco,timed_endpoints,36498
+rigaudon_lta-eco,wire_length_um,195452

@@ -10,10 +10,12 @@ ASAP7 with OpenROAD-flow-scripts for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/layout.png)
 
+The picture is release 1.0's routed layout. It was not redrawn for the ECO.
+
 This is **release 1.1**: release 1.0's routed database with a boundary ECO applied to it, which moves
 14 port buffers beside their pins and adds one hold cell, so that the hand-off timing model stays within
 its tolerance and every port path has at least 2 ps of hold. `make signoff` from a clean checkout of
-commit RUN_COMMIT builds release 1.0 exactly as released, applies the ECO, and gives **SIGNOFF PASS** for
+commit cfc3295 builds release 1.0 exactly as released, applies the ECO, and gives **SIGNOFF PASS** for
 both configurations (release 1.0, and the ECO's `signoff/rigaudon_lta_eco.toml`). Every one of the
 project's own checks passes on the ECO's database (runs record "Boundary ECO").
 `signoff run signoff/rigaudon_lta_eco.toml --release` at the release commit gives SIGNOFF PASS. The items
@@ -22,7 +24,7 @@ that remain open are listed under Status, each with its figure.
 ## Targets and results
 
 Figures are from the ECO's sign-off in the run of `make signoff` from a clean checkout of commit
-RUN_COMMIT, unless the row says otherwise. The release 1.0 column is that of the final sign-off run of
+cfc3295, unless the row says otherwise. The release 1.0 column is that of the final sign-off run of
 release 1.0 (runs record "Final sign-off run"), which the same run reproduced.
 
 | target | limit | release 1.1 (ECO) | release 1.0 | from |
@@ -47,8 +49,8 @@ release 1.0 (runs record "Final sign-off run"), which the same run reproduced.
 | starting utilization | 54% | 54.1% (62.8% routed) | same | `checks/utilization.py` |
 | SLVT share | at most 32% of instances | 5.6% | 5.6% | `checks/vt_mix.py` |
 | sum written after acceptance | at most 6 cycles | 5 cycles, proved on the lane | same | `formal/lta_lane` |
-| RC correlation, M2 to M7 | 10% mean error | RC_FIGURE | -4.9% to +6.1% | `checks/rc_correlation.py` |
-| stage margins | 25 ps mean optimism | MARGIN_FIGURE | +15.8, -0.0, -4.0 ps | `checks/stage_margins.py` |
+| RC correlation, M2 to M7 | 10% mean error | -5.0% to +6.2% signed mean on M2 to M6 (M7 under 50 nets) | -4.9% to +6.1% | `checks/rc_correlation.py` |
+| stage margins | 25 ps mean optimism | placement +15.4, tree -0.2, global route -4.2 ps against the release stages | +15.8, -0.0, -4.0 ps | `checks/stage_margins.py` |
 | block power at TT | estimate | 99.8 mW on the workload, 83.4 mW of it in the banks | 99.8 mW | sign-off `power` |
 
 ## Status
