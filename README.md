@@ -18,7 +18,8 @@ its tolerance and every port path has at least 2 ps of hold. `make signoff` from
 commit cfc3295 builds release 1.0 exactly as released, applies the ECO, and gives **SIGNOFF PASS** for
 both configurations (release 1.0, and the ECO's `signoff/rigaudon_lta_eco.toml`). Every one of the
 project's own checks passes on the ECO's database (runs record "Boundary ECO").
-`signoff run signoff/rigaudon_lta_eco.toml --release` at the release commit gives SIGNOFF PASS. The items
+`signoff run signoff/rigaudon_lta_eco.toml --release` at the release commit (message "Release 1.1") gives
+SIGNOFF PASS on that run's build. The items
 that remain open are listed under Status, each with its figure.
 
 ## Targets and results
