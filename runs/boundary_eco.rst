@@ -156,6 +156,9 @@ power at TT (estimate)                      99.85 mW                        99.8
 sign-off verdict                            SIGNOFF PASS (29 checks)        SIGNOFF PASS (29 checks)
 ==========================================  ==============================  ==============================
 
+``signoff run signoff/rigaudon_lta_eco.toml --release`` at the release commit 5fdd0c7 ("Release 1.1"),
+on this run's build, gave SIGNOFF PASS with 30 checks, the record included (17 of 17 figures within 2%).
+
 The ECO's own timing (``make eco-check``, one corner a session) agreed with sign-off to 0.01 ps on the
 worst setup and hold path of each mode at SS and FF. Its check fails on the release database (two hold
 misses on ``scan_in[0]`` and 14 pin nets over the bound), which is the bad input it was seen to fail on.
