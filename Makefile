@@ -184,5 +184,9 @@ clean-flow:
 # BOUNDARY ECO
 include eco/eco.mk
 
+# RELEASE 1.2
+include flow/r12/r12.mk
+include survey/survey.mk
+
 # HAND-OFF VIEWS
 include flow/views/views.mk

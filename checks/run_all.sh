@@ -23,6 +23,15 @@ if [ "$VARIANT" = eco ]; then
   MARGIN_ARGS=(--results "$BASE_RESULTS" --signoff-results "$RESULTS" --work "$WORK/stage_margins")
   echo "eco: final layout $RESULTS/6_final.odb, synthesized netlist and stages from $BASE_RESULTS"
 fi
+
+# RELEASE 1.2
+# Release 1.2 has its own flow stages, margin file and platform folder.
+if [ "$VARIANT" = r12 ]; then
+  WORK=build/checks/r12
+  RC_ARGS=(--odb "$RESULTS/6_final.odb" --layer-rc build/platform_r12/asap7/setRC.tcl --work "$WORK/rc_correlation")
+  MARGIN_ARGS=(--results "$RESULTS" --margins flow/r12/stage_margins.toml --layer-rc build/platform_r12/asap7/setRC.tcl
+    --work "$WORK/stage_margins")
+fi
 mkdir -p "$WORK"
 
 SYNTH_NETLIST=$SYNTH_RESULTS/1_2_yosys.v

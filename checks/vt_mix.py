@@ -36,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb", nargs="?", help="database; the latest stage under the flow results when left out")
     parser.add_argument("--work", default="build/checks/vt_mix")
+    parser.add_argument("--limit", type=float, default=100 * SLVT_LIMIT, help="SLVT share allowed, percent")
     args = parser.parse_args()
 
     odb = args.odb or next((os.path.join(RESULTS, stage) for stage in STAGES
@@ -94,9 +95,9 @@ def main():
         print(f"  {name:<20}{count:>10}{(f'{100 * count / logic:.1f}%' if in_share else '-'):>9}")
     print(f"  {'standard cells':<20}{logic:>10}{'100.0%':>9}")
 
-    verdict = "PASS" if share <= SLVT_LIMIT else "FAIL"
-    print(f"vt_mix: {verdict} SLVT {100 * share:.1f}% of {logic} standard-cell instances "
-          f"(limit {100 * SLVT_LIMIT:.0f}%, taps, fill, decap and macros left out)")
+    verdict = "PASS" if 100 * share <= args.limit else "FAIL"
+    print(f"vt_mix: {verdict} SLVT {100 * share:.2f}% of {logic} standard-cell instances "
+          f"(limit {args.limit:g}%, taps, fill, decap and macros left out)")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

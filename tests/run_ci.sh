@@ -27,6 +27,10 @@ step() {
   fi
 }
 
+# RELEASE 1.1 INPUTS
+# Release 1.2 is built beside release 1.1, whose inputs must stay as released.
+step base_inputs python3 tests/base_inputs.py
+
 # MODEL AND UNIT TESTS
 step model python3 -m pytest -q model
 step lane_unit bash tests/lane/run.sh

@@ -12,7 +12,7 @@ if {![info exists ::env(HOLD_NO_READ)]} { read_db $::env(HOLD_ODB) }
 set block [ord::get_db_block]
 
 proc is_hold_buffer {inst} {
-  return [regexp {^hold[0-9]+$} [$inst getName]]
+  return [regexp {^(hold[0-9]+|corner_hold_[0-9]+)$} [$inst getName]]
 }
 
 proc is_port_buffer {inst} {
