@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 
 RTL := $(if $(RTL_FILES),$(RTL_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-.PHONY: platform synth floorplan place cts grt route final signoff checks ci-flow floorplan-check flow-check cell-counts \
+.PHONY: platform synth floorplan place cts grt route final signoff signoff-1.1 checks ci-flow floorplan-check flow-check cell-counts \
   count-3 count-4 count-5 image clean-flow FORCE
 FORCE:
 
@@ -127,23 +127,36 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sig
 	@cat $(REPORTS)/6_final_timing.rpt
 
 # SIGN-OFF
-# Release 1.0 and its boundary ECO are both built and signed off, and the own
-# checks, the ECO's port check and the views' read-back run on the ECO's
-# layout. Every step runs, and the target fails if any fails.
-# SIGNOFF_ARGS=--record renews the ECO's rows of runs/signoff.csv.
+# Release 1.2 is built and signed off, and its target checks, the own
+# checks, the views' read-back and the survey run on its layout. Every step
+# runs, and the target fails if any fails. SIGNOFF_ARGS=--record renews its
+# rows of runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: final eco
+signoff: r12-final platform
+	status=0; \
+	signoff run signoff/rigaudon_lta_r12.toml --out $(R12_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory r12-check || status=1; \
+	FLOW_VARIANT=r12 checks/run_all.sh || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory r12-image || status=1; \
+	$(MAKE) --no-print-directory survey SURVEY_ODB=$(R12_RESULTS)/6_final.odb SURVEY_STAGES=$(R12_RESULTS) \
+	  SURVEY_SIGNOFF=$(R12_SIGNOFF) SURVEY_FLOW_CONFIG=$(R12_CONFIG) SURVEY_PLATFORM=$(R12_PLATFORM_DIR) || status=1; \
+	exit $$status
+
+# Release 1.0 and its boundary ECO (release 1.1), built and signed off as
+# released, with the ECO's port check, own checks, views and survey.
+signoff-1.1: final eco
 	status=0; \
 	signoff run signoff/rigaudon_lta.toml --out $(BUILD)/signoff/rigaudon_lta || status=1; \
 	signoff run signoff/rigaudon_lta_eco.toml --out $(BUILD)/signoff/rigaudon_lta-eco $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
 	FLOW_VARIANT=eco checks/run_all.sh || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
-	$(MAKE) --no-print-directory eco-survey || status=1; \
+	$(MAKE) --no-print-directory views-check VIEW_RESULTS=$(ECO_RESULTS) VIEWS=$(BUILD)/views_1.1 || status=1; \
+	$(MAKE) --no-print-directory eco-survey VIEWS=$(BUILD)/views_1.1 || status=1; \
 	exit $$status
 
-checks: eco
-	FLOW_VARIANT=eco checks/run_all.sh
+checks: r12-final
+	FLOW_VARIANT=r12 checks/run_all.sh
 
 # CHECKS
 floorplan-check: place

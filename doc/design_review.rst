@@ -198,6 +198,72 @@ floorplan check. Every entry's test passes there.
      - ``make views-check`` on the ECO database, ``make eco-check``; runs record "Boundary ECO"
      - passes on release 1.1
 
+Release 1.2 plan
+----------------
+
+The plan of release 1.2 (specification, "Power and area recovery") was checked against the records of
+releases 1.0 and 1.1 and the installed flow scripts before work began. Each finding below names the run or
+test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - result
+   * - P1
+     - high
+     - Delaying the early gate of each lane's input registers to close their transfers into the fetch
+       registers delays the product port registers too, by up to 50 ps at FF, so ``prod_*`` hold falls as
+       much and the port registers can leave the 47.2 ps bar. In the normalizer one enable gates a whole
+       stage, so delaying it costs setup on that stage's subtract.
+     - Late branches are made earlier before early ones are delayed, and a delay is kept only if SS setup
+       on every path its branch launches stays above the floor. The port-register gates are left out, and
+       the port registers keep a margin inside the bar (40 ps).
+     - per-gate latency before and after, runs record "Power and area recovery"; sign-off ``clocks``
+     - R12P1
+   * - P2
+     - high
+     - The flow passes one hold margin and repairs with SS and FF loaded together. Release 1.0's flat
+       10 ps left ``scan_in[0]`` at +0.1 ps at SS, and only the ECO's hold cell met the 2 ps port floor.
+       The kit's hold cells are on its dont-use list.
+     - One margin, from the flow's measured gap to sign-off (9 ps). Port paths are repaired to 2 ps plus
+       that margin by a flow step that times one corner per session. No ``HB*`` cells.
+     - ``make r12-check`` (port hold per mode and corner on the 1.2 database); sign-off hold
+     - R12P2
+   * - P3
+     - high
+     - A recovery floor of the setup goal plus the mean stage optimism leaves many paths where the
+       global-route spread (8.2 ps) puts the worst under the goal. Recovery after placement lowers the
+       worst endpoints against an unchanged placement database and raises the placement optimism past the
+       25 ps bar.
+     - Floor at the goal plus three standard deviations of the global-route estimate (46.5 ps). Recovery
+       runs inside the global-route stage, ahead of the database that the stage-margin check reads for that
+       stage, and that check passing is its exit gate.
+     - ``checks/stage_margins.py`` on the 1.2 run; sign-off setup against the goal
+     - R12P3
+   * - P4
+     - high
+     - The flow's power recovery runs after the global-route repair with no hold repair after it, while a
+       downsized cell speeds its driver's other loads and FF hold is +2.7 ps. On a routed database a
+       resized cell changes footprint, and rerouting touched the whole block and missed corner spacing.
+     - Recovery runs before the stage's last slew, setup and hold repair, and no recovery runs on the
+       routed database.
+     - sign-off hold at SS and FF in both modes; router violations and sign-off ``routing`` on the 1.2 run
+     - R12P4
+   * - P5
+     - high
+     - A flow variant only renames result folders. Changing the shared configuration, hooks, margin file
+       or platform for 1.2 would change the base build, and the boundary ECO would no longer apply to it.
+     - Release 1.2 has its own configuration, hooks, margin file and platform folder in ``flow/r12``.
+       Release 1.1's inputs stay as released, and a CI step fails when one differs.
+     - CI step ``base_inputs``; ``make signoff-1.1`` builds release 1.1 with its ECO
+     - R12P5
+
 Control mutant of the bank read enable
 --------------------------------------
 

@@ -502,7 +502,10 @@ The RTL is frozen at commit 08dd0c0, after the first routed block passed sign-of
 drop with no RTL finding. A later RTL change needs a reason from a sign-off report, a review finding or a
 failing test, and is recorded with that reason in the design review.
 
-One change has been made since the freeze, at commit 3609983.
+One change has been made since the freeze, at commit 3609983. The worst setup path after extraction on
+the recorded sign-off run was the lane's accumulate loop, whose registered forward select drove all 64
+operand bits (runs record "Forward select per field"). The select is now registered once per field, and
+the lane proof, testbench, mutants and coverage were run again on the new RTL.
 
 Boundary ECO
 ------------
@@ -535,7 +538,85 @@ touches. It has its own sign-off configuration, with the same limits, a frozen t
    * - setup slack at SS
      - at least +21.9 ps
      - release 1.0's +26.9 ps less 5 ps
- The worst setup path after extraction on
-the recorded sign-off run was the lane's accumulate loop, whose registered forward select drove all 64
-operand bits (runs record "Forward select per field"). The select is now registered once per field, and
-the lane proof, testbench, mutants and coverage were run again on the new RTL.
+
+
+Power and area recovery
+-----------------------
+
+Release 1.2 builds the release 1.1 RTL again with its own flow (``flow/r12/``), to take out what the
+survey of release 1.1 found spent without need (runs record "Power and area survey"). Of 16.41 mW of logic
+power at TT on the workload, the clock network takes 10.48 mW, the hold buffers 0.60 mW and leakage only
+0.07 mW. 3,838 hold buffers (279.8 um2) hold transfers between clock gates whose groups sit 5 to 38 ps
+apart at FF, the product inputs, and the crossings between ``clk`` and ``csr_clk``, which the flow's
+two-corner session reads up to 100 ps short. 97% of the standard cells have more than 50 ps of setup slack
+at SS. Release 1.1's function, outline, pins, modes, constraints and limits stay as they are.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - goal
+     - basis
+   * - hold buffers
+     - at most 1,919 and 140 um2
+     - half of release 1.0's 3,838 and 279.8 um2, counted by ``flow/reports/hold_buffer_classes.tcl``
+   * - cell area (sign-off)
+     - below 5,408.5 um2
+     - release 1.1's 5,408.47 um2
+   * - logic power at TT on the workload
+     - at most 15.59 mW
+     - 5% below release 1.1's 16.41 mW (sign-off's power less its bank figure)
+   * - sign-off power
+     - at most 99.03 mW
+     - release 1.1's 99.85 mW less the 0.82 mW saving above
+   * - SLVT share and leakage
+     - at most 5.6%, below 1.356 mW
+     - release 1.1's figures
+   * - setup at SS
+     - at least +21.9 ps, no negative endpoint
+     - release 1.0's +26.9 ps less 5 ps
+   * - hold
+     - at least 0 in every mode and corner, and 2 ps on every port path at SS and FF
+     - the limits, and the floor under "Port buffers"
+   * - pin nets
+     - at most 3.4 fF
+     - "Port buffers"
+   * - port registers from the mean clock arrival
+     - at most 40 ps at every corner
+     - the 47.2 ps bar of sign-off's ``clocks`` check less a 7.2 ps margin for the route
+
+The outline, the pin plan, the 54% starting utilization, IR drop, clock-pin slew, scan shift and the own
+checks keep release 1.1's targets.
+
+Plan
+~~~~
+
+- Clock gates. The tree builder treats the clock gates as macro sinks and groups them four to a leaf
+  buffer over up to 67 um, so gates that feed each other hang on different buffers. ``flow/r12`` groups
+  them within 20 um and leaves out the tree's dummy loads (``CTS_ARGS``). At the clock tree stage the
+  transfers of release 1.1's functional hold buffers with more than 5 ps of capture-late skew at FF fell
+  from 721 to 207 of 1,207, and the tree drew 0.62 mW less at TT. Placing each gate at its sinks changed
+  nothing (the placer already does), and cloning spread gates cost 0.7 to 2.1 mW of clock power, more than
+  the hold buffers it saves. A post-tree branch delay with a setup guard gained nothing reliable. The
+  product port gates, the ``csr_clk`` branch, the bank clocks and the scan links are left as specified.
+- Hold margin. The flow repairs hold with both corners loaded to one margin. On release 1.1 its
+  global-route estimate was at most 8.7 ps optimistic against sign-off on register paths at FF, where hold
+  binds, so ``HOLD_SLACK_MARGIN`` is 9 ps. Port paths and the ``clk``/``csr_clk`` crossings are left out of
+  the flow's hold repair (``flow/r12/flow.sdc``, flow only) and repaired after global routing by
+  ``flow/r12/scripts/corner_hold.tcl``, which times them one mode and one corner per session with the
+  sign-off SDC: port paths to 2 ps plus the margin, crossings to the margin. An input whose every endpoint
+  is short gets the common delay behind its port buffer. Other buffers go at the data pin nearest the
+  endpoint whose setup slack stays above the recovery floor with their delay added.
+- Power recovery. ``flow/r12/scripts/recover_power.tcl`` runs in the global-route stage on the global-route
+  estimate, ahead of the stage's slew, setup and hold repair. It moves SLVT cells to LVT and then steps
+  cells down in drive strength, in batches, and takes back every change whose cell or driver falls under
+  the floor, or loses hold below the margin. The floor is the setup goal plus three standard deviations of
+  the global-route estimate's error on release 1.1, 21.9 + 3 x 8.2 = 46.5 ps. The global-route repair then
+  brings every endpoint to 40 ps on its estimate (the stage margin), which stays above the goal at sign-off
+  down to 2.7 standard deviations of that error.
+- Port buffers. Placement puts every port buffer on the core edge facing its pin before detailed placement
+  (``flow/r12/scripts/port_buffers.tcl``), so the pin nets meet the bound under "Port buffers" with no ECO.

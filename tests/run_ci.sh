@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 logs=build/ci
 mkdir -p "$logs"
-placed=build/flow/results/asap7/rigaudon_lta/base/3_place.odb
+placed=build/flow/results/asap7/rigaudon_lta/r12/3_place.odb
 
 passed=0
 failed=0
@@ -40,12 +40,13 @@ step top_smoke bash tests/top_smoke/run.sh
 step lane_proof sby -f -j 2 --prefix build/ci/formal_lane/lta_lane formal/lta_lane/lta_lane.sby
 
 # SIGN-OFF ON THE SOURCES
-step signoff_function signoff run signoff/rigaudon_lta.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_function -j 8
+step signoff_function signoff run signoff/rigaudon_lta_r12.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_function -j 8
 step eco_config signoff validate signoff/rigaudon_lta_eco.toml
+step r12_config signoff validate signoff/rigaudon_lta_r12.toml
 
 # FLOW THROUGH PLACEMENT
-step flow make ci-flow
-step signoff_early signoff run signoff/rigaudon_lta.toml --early "$placed" --out build/ci/signoff_early -j 8
+step flow make r12-ci-flow
+step signoff_early signoff run signoff/rigaudon_lta_r12.toml --early "$placed" --out build/ci/signoff_early -j 8
 
 echo
 if [ "$failed" -gt 0 ]; then

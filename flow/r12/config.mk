@@ -73,10 +73,13 @@ export FLOW_SDC = $(R12_DIR)/flow.sdc
 # groups them four to a buffer over up to 67 um. Gates that feed each other
 # then sit on different buffers, up to 25 ps apart at the fast corner. At
 # 20 um the gated-transfer skew over 5 ps fell from 721 to 242 transfers at
-# the clock tree stage, at the same clock power. CTS_ARGS replaces the
-# flow's arguments, so those are given again.
+# the clock tree stage. The tree's 502 dummy loads of release 1.1 balanced
+# leaf wires at 0.37 mW of their own and more in the buffers that drive
+# them. Without them the tree drew 0.62 mW less at TT, and the transfers
+# over 5 ps fell to 207. CTS_ARGS replaces the flow's arguments, so those
+# are given again.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-  -macro_clustering_max_diameter 20 -macro_clustering_size 4
+  -macro_clustering_max_diameter 20 -macro_clustering_size 4 -dont_use_dummy_load
 
 # Hold margin: the worst optimistic gap between the flow's two-corner hold
 # and sign-off on register paths at FF, the corner where hold binds (8.7 ps,

@@ -100,7 +100,7 @@ R12_SIGNOFF := $(BUILD)/signoff/rigaudon_lta-r12
 $(R12_RESULTS)/6_final.odb $(R12_RESULTS)/6_final.spef: $(R12_RESULTS)/6_final.gds ;
 $(eval $(call port_figures,r12,$(R12_RESULTS)/6_final.odb,$(R12_RESULTS)/6_final.spef))
 
-.PHONY: r12-check r12-signoff
+.PHONY: r12-check r12-image
 r12-check: $(call ECO_TIMING_FILES,r12) $(ECO_WORK)/pin_nets_r12.tsv
 	status=0; \
 	python3 checks/port_hold.py --timing $(ECO_TIMING) --tag r12 --hold-ps $(ECO_PORT_HOLD_PS) \
@@ -112,12 +112,22 @@ r12-check: $(call ECO_TIMING_FILES,r12) $(ECO_WORK)/pin_nets_r12.tsv
 	  || status=1; \
 	exit $$status
 
-# Sign-off of release 1.2, then its target checks, the own checks and the
-# views' read-back on its layout.
-r12-signoff: r12-final
-	status=0; \
-	signoff run signoff/rigaudon_lta_r12.toml --out $(R12_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory r12-check || status=1; \
-	FLOW_VARIANT=r12 checks/run_all.sh || status=1; \
-	$(MAKE) --no-print-directory views-check VIEW_RESULTS=$(R12_RESULTS) VIEWS=$(BUILD)/views_r12 || status=1; \
-	exit $$status
+# FLOW THROUGH PLACEMENT
+.PHONY: r12-floorplan-check r12-flow-check r12-ci-flow
+r12-floorplan-check: r12-place
+	python3 flow/checks/floorplan_check.py --odb $(R12_RESULTS)/3_place.odb --config $(R12_CONFIG) \
+	  --platform $(R12_PLATFORM_DIR) --plan $(R12_REPORTS)/floorplan_plan.txt --synth-stat $(R12_REPORTS)/synth_stat.txt \
+	  --report $(R12_REPORTS)/floorplan_check.txt
+
+r12-flow-check: r12-place
+	CHECK_ODB=$(R12_RESULTS)/3_place.odb CHECK_LOGS=$(R12_LOGS) CHECK_PLATFORM=$(R12_PLATFORM_DIR) \
+	  CHECK_SDC=flow/constraints/func.sdc openroad -exit -no_splash -threads $(NUM_CORES) flow/checks/flow_check.tcl
+
+r12-ci-flow: r12-place r12-flow-check r12-floorplan-check
+
+# PICTURE
+r12-image: r12-final
+	klayout -zz -r flow/scripts/layout_image.py -rd layout_def=$(R12_RESULTS)/6_final.def \
+	  -rd lefs=$(subst $(eval) ,$(comma),$(addprefix $(CURDIR)/$(R12_PLATFORM_DIR)/lef/,$(IMAGE_LEFS))) \
+	  -rd hide=M8,M9,V7,V8 -rd png=$(WORK_HOME)/layout_r12.png
+	cp $(WORK_HOME)/layout_r12.png runs/layout.png

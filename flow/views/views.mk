@@ -12,15 +12,15 @@ VIEW_FILES := $(addprefix $(VIEWS)/rigaudon_lta,.gds .lef .v _pg.v) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rigaudon_lta_$(corner).lib $(VIEWS)/rigaudon_lta_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/rigaudon_lta_$(mode).sdc)
 
-# The hand-off views come from the boundary ECO's layout. VIEW_RESULTS names
-# the results folder of another finished run. The views are then taken from
-# it as it stands, and no flow stage is considered for a rebuild.
+# The hand-off views come from release 1.2's layout. VIEW_RESULTS names the
+# results folder of another finished run. The views are then taken from it
+# as it stands, and no flow stage is considered for a rebuild.
 ifdef VIEW_RESULTS
 VIEW_INPUTS := $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef
-VIEW_PLATFORM :=
+VIEW_PLATFORM := $(PLATFORM_DIR)/config.mk
 else
-VIEW_RESULTS := $(ECO_RESULTS)
-VIEW_INPUTS := $(ECO_RESULTS)/6_final.gds
+VIEW_RESULTS := $(R12_RESULTS)
+VIEW_INPUTS := $(R12_RESULTS)/6_final.gds
 VIEW_PLATFORM := $(PLATFORM_DIR)/config.mk
 endif
 

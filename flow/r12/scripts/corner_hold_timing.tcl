@@ -15,10 +15,16 @@ read_sdc $::env(HOLD_SDC_DIR)/$mode.sdc
 estimate_parasitics -global_routing
 
 set stream [open $::env(HOLD_OUT).tmp w]
+# Each line ends with the data path's pins, so the repair can choose where
+# on the path its buffers go.
 proc write_ends {kind name ends} {
+  set lines {}
   foreach end $ends {
-    puts $::stream [format "%s %s %.2f %s" $kind $name [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
+    set pins [lmap pin [[$end path] pins] {get_full_name $pin}]
+    lappend lines [format "%s %s %.2f %s %s" $kind $name [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]] \
+      [join $pins ,]]
   }
+  foreach line $lines { puts $::stream $line }
 }
 
 # PORT PATHS

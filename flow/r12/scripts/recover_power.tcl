@@ -55,21 +55,58 @@ proc worst_slack_ps {pins {side max}} {
   return $worst
 }
 
-# A change stands if setup keeps the floor. A smaller cell also lightens
-# its driver, whose other loads then see less hold, so a downsized cell must
-# leave no hold slack below the hold margin, or below its own value where it
-# already was. A slower threshold only adds delay, and is not timed for hold.
-proc try_master {inst master floor check_hold} {
-  set old [$inst getMaster]
-  set pins [watched_pins $inst]
-  if {$check_hold} { set hold_before [worst_slack_ps $pins min] }
-  replace_cell [$inst getName] [$master getName]
-  set kept [expr {[worst_slack_ps $pins] >= $floor}]
-  if {$kept && $check_hold} {
-    set kept [expr {[worst_slack_ps $pins min] >= min($hold_before, $::env(HOLD_SLACK_MARGIN))}]
+# After a change of master the timer drops the estimated parasitics of the
+# cell's nets and reads its paths about 30 ps fast at SS, so every change is
+# judged only after the whole design has been estimated again.
+proc estimate_again {} {
+  # Without a placement estimate first, the resizer stops later with EST-0104
+  # (inconsistent parasitics state).
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
+# Changes a batch of cells, then takes back every change whose cell or
+# driver now has less setup slack than the floor, or less than before where
+# it already had less, or likewise less hold slack than the hold margin,
+# until none is left. A slower threshold adds delay, so its hold is left to
+# the repair that follows.
+proc change_batch {changes floor check_hold} {
+  set before [dict create]
+  foreach change $changes {
+    lassign $change inst master
+    set pins [watched_pins $inst]
+    dict set before $inst [list [expr {min([worst_slack_ps $pins], $floor)}] \
+      [expr {min([worst_slack_ps $pins min], $::env(HOLD_SLACK_MARGIN))}]]
   }
-  if {!$kept} { replace_cell [$inst getName] [$old getName] }
-  return $kept
+  set kept [dict create]
+  foreach change $changes {
+    lassign $change inst master
+    dict set kept $inst [$inst getMaster]
+    $inst swapMaster $master
+  }
+  # A change taken back can cost another cell's hold, so a batch that has
+  # not settled after 20 passes is taken back whole. A figure that was
+  # already under its bound may lose up to 0.5 ps.
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    estimate_again
+    set undone 0
+    dict for {inst old} $kept {
+      set pins [watched_pins $inst]
+      lassign [dict get $before $inst] setup hold
+      if {[worst_slack_ps $pins] >= $setup - 0.5 * ($setup < $floor)
+          && (!$check_hold || [worst_slack_ps $pins min] >= $hold - 0.5 * ($hold < $::env(HOLD_SLACK_MARGIN)))} {
+        continue
+      }
+      $inst swapMaster $old
+      dict unset kept $inst
+      incr undone
+    }
+    if {!$undone} { return [dict size $kept] }
+  }
+  dict for {inst old} $kept { $inst swapMaster $old }
+  estimate_again
+  utl::warn FLW 974 "power recovery: a batch of [llength $changes] changes did not settle and was taken back"
+  return 0
 }
 
 proc recover_power {} {
@@ -117,35 +154,38 @@ proc recover_power {} {
   utl::info FLW 971 [format "power recovery: %d candidate cells, floor %.1f ps" [llength $candidates] $floor]
 
   # Threshold, SLVT to LVT
-  set swapped 0
+  estimate_again
+  set changes {}
   foreach candidate $candidates {
     set inst [lindex $candidate 1]
     set parsed [cell_drive [[$inst getMaster] getName]]
     if {$parsed eq "" || [lindex $parsed 2] ne "SL"} continue
-    lassign $parsed family drive
     if {[worst_slack_ps [output_pins $inst]] < $floor} continue
     set twin [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] {_L}]]
     if {$twin eq "NULL" || [sta::find_liberty_cell [$twin getName]] eq ""} continue
-    incr swapped [try_master $inst $twin $floor 0]
+    lappend changes [list $inst $twin]
   }
-  utl::info FLW 972 "power recovery: $swapped cells from SLVT to LVT"
+  set swapped [change_batch $changes $floor 0]
+  utl::info FLW 972 "power recovery: $swapped of [llength $changes] cells from SLVT to LVT"
 
-  # Drive strength, one step at a time while the floor holds
-  set downsized 0
-  foreach candidate $candidates {
-    set inst [lindex $candidate 1]
-    while 1 {
+  # Drive strength, one step down a round
+  for {set round 1} {$round <= 3} {incr round} {
+    set changes {}
+    foreach candidate $candidates {
+      set inst [lindex $candidate 1]
       set parsed [cell_drive [[$inst getMaster] getName]]
-      if {$parsed eq ""} break
+      if {$parsed eq ""} continue
       lassign $parsed family drive vt
       set smaller ""
       foreach member [dict get $families "$family $vt"] {
         if {[lindex $member 0] < $drive} { set smaller [lindex $member 1] }
       }
-      if {$smaller eq "" || [worst_slack_ps [output_pins $inst]] < $floor} break
-      if {![try_master $inst $smaller $floor 1]} break
-      incr downsized
+      if {$smaller eq "" || [worst_slack_ps [output_pins $inst]] < $floor} continue
+      lappend changes [list $inst $smaller]
     }
+    if {![llength $changes]} break
+    set downsized [change_batch $changes $floor 1]
+    utl::info FLW 973 "power recovery: round $round, $downsized of [llength $changes] cells one drive strength down"
+    if {!$downsized} break
   }
-  utl::info FLW 973 "power recovery: $downsized steps down in drive strength"
 }
