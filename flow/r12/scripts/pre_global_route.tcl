@@ -18,5 +18,10 @@ proc ::repair_design_helper {} {
   # cells with EST-0104 (inconsistent parasitics state).
   estimate_parasitics -placement
   estimate_parasitics -global_routing
+
+  # A buffer stepped down from BUFx5 to BUFx2 drove 70 loads at 320 ps of
+  # slew on this estimate and at 342 ps after extraction, over the kit's
+  # 320 ps limit. The slew repair that follows recovery keeps 15% in hand.
+  set ::env(SLEW_MARGIN) 15
   flow_repair_design_helper
 }
