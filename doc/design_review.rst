@@ -225,7 +225,7 @@ test that covers it.
        on every path its branch launches stays above the floor. The port-register gates are left out, and
        the port registers keep a margin inside the bar (40 ps).
      - per-gate latency before and after, runs record "Power and area recovery"; sign-off ``clocks``
-     - R12P1
+     - passes: no branch delay kept; product registers 35.4 ps from the mean at SS
    * - P2
      - high
      - The flow passes one hold margin and repairs with SS and FF loaded together. Release 1.0's flat
@@ -234,7 +234,7 @@ test that covers it.
      - One margin, from the flow's measured gap to sign-off (9 ps). Port paths are repaired to 2 ps plus
        that margin by a flow step that times one corner per session. No ``HB*`` cells.
      - ``make r12-check`` (port hold per mode and corner on the 1.2 database); sign-off hold
-     - R12P2
+     - passes: every port path at least 8.28 ps; sign-off hold +6.7 ps
    * - P3
      - high
      - A recovery floor of the setup goal plus the mean stage optimism leaves many paths where the
@@ -245,7 +245,7 @@ test that covers it.
        runs inside the global-route stage, ahead of the database that the stage-margin check reads for that
        stage, and that check passing is its exit gate.
      - ``checks/stage_margins.py`` on the 1.2 run; sign-off setup against the goal
-     - R12P3
+     - fails: placement +7.4, global route -41.2, but the clock-tree stage reads +61.9 ps against 25 ps (pending)
    * - P4
      - high
      - The flow's power recovery runs after the global-route repair with no hold repair after it, while a
@@ -254,7 +254,7 @@ test that covers it.
      - Recovery runs before the stage's last slew, setup and hold repair, and no recovery runs on the
        routed database.
      - sign-off hold at SS and FF in both modes; router violations and sign-off ``routing`` on the 1.2 run
-     - R12P4
+     - passes: sign-off hold +6.7 ps at FF, +17.8 ps at SS; no router violation, routing passes
    * - P5
      - high
      - A flow variant only renames result folders. Changing the shared configuration, hooks, margin file
@@ -262,7 +262,7 @@ test that covers it.
      - Release 1.2 has its own configuration, hooks, margin file and platform folder in ``flow/r12``.
        Release 1.1's inputs stay as released, and a CI step fails when one differs.
      - CI step ``base_inputs``; ``make signoff-1.1`` builds release 1.1 with its ECO
-     - R12P5
+     - passes: the CI step on every landing of this release; ``make signoff-1.1`` was not run for this release, whose release 1.1 inputs are those of the clean release 1.1 run
 
 Control mutant of the bank read enable
 --------------------------------------

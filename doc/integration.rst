@@ -22,7 +22,8 @@ south  99    AXI4-Lite ``csr_*`` (8-bit addresses, 32-bit data) and ``csr_clk_ph
 top    2     ``VDD`` and ``VSS``, the M9 straps of the block's mesh
 =====  ====  ==========================================================================================
 
-Every switching port meets a buffer near its pin, with at most 3.4 fF on the net between them. Signals
+Every switching port meets a buffer near its pin, with at most 3.4 fF on the net between them, except
+``prod_addr[44]`` and ``prod_addr[40]`` in release 1.2 (4.24 and 4.10 fF, 17 um from their pins). Signals
 use M1 to M7, and M8 and M9 carry only the block's power mesh. The abstract blocks every layer from M1 to
 M9 over the whole outline, so the chip routes no signal across the block.
 
@@ -139,8 +140,8 @@ combinationally in its stall logic, so its 613 ps cover that logic and the wire 
 placed against the west edge. Inside, every product input goes into its port flop and ``prod_ready``
 comes from a flop at the pin, and sign-off holds every port register within 5% of the period (47.2 ps) of
 the mean clock arrival. ``make views-check`` compares each budget with the model at SS, and the worst
-margins on release 1.1 are +90.8 ps for the product inputs (``prod_addr[33]``), +124.9 ps for
-``prod_ready``, +154.4 ps for ``rec_tready`` and +269.1 ps for the record outputs (``rec_tdata[90]``).
+margins on release 1.2 are +82.9 ps for the product inputs (``prod_addr[45]``), +122.6 ps for
+``prod_ready``, +138.1 ps for ``rec_tready`` and +260.1 ps for the record outputs (``rec_tdata[90]``).
 
 Scan
 ----
@@ -207,14 +208,14 @@ and 2.54% (17.8 mV) on VSS, worst at ``g_lane[3].u_lane.u_pong``.
 Sign-off counts each bank at its view's own clock-pin power plus the 2.5 mW that the locked limits add,
 about 8.3 mW a bank (runs record "Recorded sign-off run"), where the specification takes a bank as
 2.5 mW. The bank view is a typical-only model, so the bank power and every figure built on it, the block
-power and the IR drop among them, are estimates. The block takes 99.8 mW at TT on the testbench's workload in the final sign-off run, 83.4 mW of it in the
-banks.
+power and the IR drop among them, are estimates. The block takes 99.0 mW at TT on the testbench's workload in release 1.2's sign-off, 83.4 mW of it in
+the banks.
 
 Views and corners
 -----------------
 
-The views are those of release 1.1, written from the boundary ECO's database
-(``build/flow/results/asap7/rigaudon_lta/eco``). ``make views`` writes them into ``build/views/``, and with
+The views are those of release 1.2, written from its routed database
+(``build/flow/results/asap7/rigaudon_lta/r12``). ``make views`` writes them into ``build/views/``, and with
 ``VIEW_RESULTS`` set to the results folder of a finished run it takes them from that run and rebuilds
 nothing. Each view's header names the run and the script that wrote it. ``make views-check`` reads every
 view back in a session of its own. It compares the pins of the netlist, LEF, Liberty and GDS, traces the
@@ -243,19 +244,19 @@ The cell libraries are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0
 each model is written in a session with only its corner's libraries loaded. The kit has one set of
 extraction rules, so each corner's SPEF is the same file. Sign-off times both modes at all three corners
 with 5% OCV on cells and nets. The kit set-up scripts, the sign-off configuration and the RC correlation
-and stage-margin records are handed over with the views. The worst slacks of release 1.1, from the
-ECO's sign-off in the run of ``make signoff`` from a clean checkout of cfc3295, are:
+and stage-margin records are handed over with the views. The worst slacks of release 1.2, from its
+sign-off in the run of ``make signoff`` from a clean checkout of 724c3ff, are:
 
 ======  ===========  ==========  ===========  ==========
 corner  func setup   func hold   shift setup  shift hold
 ======  ===========  ==========  ===========  ==========
-SS      +29.9 ps     +13.8 ps    +444.9 ps    +12.9 ps
-TT      +128.7 ps    +10.1 ps    +462.2 ps    +9.8 ps
-FF      +168.8 ps    +3.0 ps     +470.8 ps    +2.7 ps
+SS      +33.5 ps     +18.4 ps    +435.9 ps    +17.8 ps
+TT      +121.8 ps    +13.2 ps    +456.6 ps    +13.0 ps
+FF      +166.0 ps    +6.7 ps     +467.3 ps    +6.7 ps
 ======  ===========  ==========  ===========  ==========
 
 Every path from or to a port has at least 2 ps of hold at SS and FF in both modes. The thinnest is
-``prod_valid[4]`` into its acceptance flop at FF.
+``scan_in[1]`` into its first flop, +8.28 ps in ``shift`` at FF.
 
 Limits of the models
 --------------------
@@ -275,9 +276,10 @@ Limits of the models
 - The SDC was written at SS, and its port delays refer to register clock pins inside the block chosen at
   that corner. It serves with the netlist, not with the Liberty model alone.
 - The banks have no layout in the kit, so the GDS holds them as empty cells.
-- In the SPEF only drivers with an open output (the clock tree's dummy loads) are left without
-  parasitics. ``make views-check`` fails on any other.
+- In the SPEF only drivers with an open output are left without parasitics, and release 1.2's clock
+  tree has none. ``make views-check`` fails on any other.
 - The IR drop and the power rest on the estimated bank power above.
-- The model lumps each pin net onto the cell that drives it. With every pin net at or under 3.4 fF,
-  ``make views-check`` finds every arc within its tolerance at SS, TT and FF on release 1.1 (runs record
-  "Boundary ECO"). Release 1.0's model was outside it at ``csr_araddr[6:0]`` and must not be used.
+- The model lumps each pin net onto the cell that drives it. ``make views-check`` finds every arc within
+  its tolerance at SS, TT and FF on release 1.2, the two pin nets over 3.4 fF included (runs record
+  "Power and area recovery"). Release 1.0's model was outside it at ``csr_araddr[6:0]`` and must not be
+  used.

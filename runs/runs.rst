@@ -36,6 +36,14 @@ final                    CTS         +30.2     0         +7.7       not run   no
 final                    global rt   +21.5     0         +10.0      0         not run   8,318 (63%)
 final                    GDS         +26.9     0         +0.5       0         0         8,318 (63%)
 boundary_eco             GDS         +29.9     0         +0.6       0         0         8,318 (63%)
+r12_run1                 CTS         +42.1     0         +7.1       not run   not run   not recorded
+r12_run1                 global rt   +1.5      0         not run    0         not run   8,220 (62%)
+r12_run1                 GDS         -46.8     -168      +6.0       0         0         not recorded
+r12_run2                 GDS         +32.2     0         +6.6       0         0         8,236 (62%)
+r12_final                placement   +97.3     0         not run    not run   not run   7,757 (59%)
+r12_final                CTS         +42.1     0         +7.1       not run   not run   7,975 (60%)
+r12_final                global rt   +44.7     0         not run    0         not run   8,180 (62%)
+r12_final                GDS         +33.5     0         +6.7       0         0         8,236 (62%)
 =======================  ==========  ========  ========  =========  ========  ========  =============
 
 The second clock tree run was stopped during repair, and its figures are the repair's last line. Sign-off
@@ -57,3 +65,10 @@ The boundary ECO (runs record "Boundary ECO") starts from the final run's routed
 buffers, adds one hold cell and reroutes 34 nets, with no global-route overflow and no router violation.
 Its row gives the flow's own final report on the ECO's database. Sign-off gave +29.9 ps of setup and
 +2.7 ps of hold (``shift``, FF) on it, in the run of ``make signoff`` from a clean checkout of cfc3295.
+
+The release 1.2 runs (runs record "Power and area recovery") build the same RTL with ``flow/r12``.
+``r12_run1`` timed its power recovery without the changed nets' parasitics and lost setup on the counters.
+``r12_run2`` failed sign-off's slew check on one net that recovery had weakened, and sign-off gave +32.2 ps
+of setup and +6.6 ps of hold on it. ``r12_final`` is ``make signoff`` from a clean checkout of 724c3ff;
+sign-off gave +33.5 ps of setup and +6.7 ps of hold (FF) on it. Its global-route row is the flow's report
+before the hold step that follows global routing.

@@ -35,7 +35,7 @@ proc power_class {inst tree} {
     return clock_gate
   } elseif {[dict exists $tree $name]} {
     return clock_tree
-  } elseif {[regexp {^hold[0-9]+$} $name]} {
+  } elseif {[regexp {^(hold[0-9]+|corner_hold_[0-9]+)$} $name]} {
     return hold_buffer
   } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
     return port_buffer

@@ -10,71 +10,84 @@ ASAP7 with OpenROAD-flow-scripts for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/layout.png)
 
-The picture is release 1.0's routed layout. It was not redrawn for the ECO.
+The picture is release 1.2's routed layout, with the M8 and M9 mesh hidden.
 
-This is **release 1.1**: release 1.0's routed database with a boundary ECO applied to it, which moves
-14 port buffers beside their pins and adds one hold cell, so that the hand-off timing model stays within
-its tolerance and every port path has at least 2 ps of hold. `make signoff` from a clean checkout of
-commit cfc3295 builds release 1.0 exactly as released, applies the ECO, and gives **SIGNOFF PASS** for
-both configurations (release 1.0, and the ECO's `signoff/rigaudon_lta_eco.toml`). Every one of the
-project's own checks passes on the ECO's database (runs record "Boundary ECO").
-`signoff run signoff/rigaudon_lta_eco.toml --release` at the release commit (message "Release 1.1") gives
-SIGNOFF PASS on that run's build. The items
-that remain open are listed under Status, each with its figure.
+This is **release 1.2**: the release 1.1 RTL built again by its own flow (`flow/r12`), which groups the
+clock gates in the tree and drops its dummy loads, repairs port and clock-crossing hold one corner per
+session, recovers power ahead of the last repair and places the port buffers beside their pins. `make
+signoff` from a clean checkout of commit 724c3ff builds it and gives **SIGNOFF PASS** for
+`signoff/rigaudon_lta_r12.toml` (name `rigaudon_lta-r12`, 28 checks, its goals 9 of 9). Three of the
+project's own targets are missed and stand in `signoff/pending` (hold buffers, the pin nets of two product
+inputs, and the clock-tree stage margin), so release 1.2 is **not signed off** on them; the own checks
+give 8 of 9. See Status. Release 1.1 stays buildable
+with `make signoff-1.1`, and CI fails if any of its inputs differs from its release.
 
 ## Targets and results
 
-Figures are from the ECO's sign-off in the run of `make signoff` from a clean checkout of commit
-cfc3295, unless the row says otherwise. The release 1.0 column is that of the final sign-off run of
-release 1.0 (runs record "Final sign-off run"), which the same run reproduced.
+Release 1.2 figures are from the run of `make signoff` from a clean checkout of 724c3ff (runs record
+"Power and area recovery"), release 1.1 figures from the ECO's sign-off in the clean run of cfc3295 (runs
+record "Boundary ECO").
 
-| target | limit | release 1.1 (ECO) | release 1.0 | from |
+| target | limit | release 1.2 | release 1.1 | from |
 |---|---|---|---|---|
-| setup at SS, 943 ps | slack >= 0 | +29.9 ps | +26.9 ps | sign-off `slack` |
-| hold, every corner and mode | slack >= 0 | +2.7 ps (`shift`, FF), +12.9 ps at SS | +0.1 ps (`shift`, SS) | sign-off `slack` |
-| hold of every port path, SS and FF, both modes | 2 ps | +2.75 ps (`prod_valid[4]`, `shift`, FF) | +0.10 ps (`scan_in[0]`) | `make eco-check` |
-| pin net of every signal port | 3.4 fF | 2.59 fF (`prod_weight[17]`) | 7.95 fF (`csr_araddr[0]`), 14 ports over | `make eco-check` |
-| timing model against the block | 2 ps, or 3% pessimistic | every arc within, SS, TT and FF | 22 arcs outside | `make views-check` |
-| ECO: cells moved, added; nets rerouted | 14, 1, 34 | 14, 1, 34 | | sign-off `frozen`, `goals` |
-| scan shift at 10 ns | slack >= 0 | setup +444.9 ps | +444.9 ps | sign-off `slack` |
-| static IR drop | 3% per rail | 2.54% | 2.51% VDD, 2.54% VSS | sign-off `ir`, bumps on a 40 um pitch |
+| setup at SS, 943 ps | slack >= 0; goal +21.9 ps | +33.5 ps | +29.9 ps | sign-off `slack`, `goals` |
+| hold, every corner and mode | slack >= 0 | +6.7 ps (FF), +17.8 ps at SS | +2.7 ps (`shift`, FF) | sign-off `slack` |
+| hold of every port path, SS and FF, both modes | 2 ps | +8.28 ps (`scan_in[1]`, `shift`, FF) | +2.75 ps | `make r12-check`, `make eco-check` |
+| pin net of every signal port | 3.4 fF | **4.24 fF** (`prod_addr[44]`), 2 ports over | 2.59 fF | `make r12-check`, `make eco-check` |
+| hold buffers | goal 1,919 and 140 um2 | **2,331, 170.0 um2** | 3,838, 279.8 um2 | `checks/hold_buffers.py` |
+| cell area | goal below 5,408.5 um2 | 5,326.7 um2 | 5,408.5 um2 | sign-off `goals` |
+| logic power at TT (less the banks) | goal 15.59 mW | 15.58 mW (-5.1%) | 16.41 mW | sign-off `goals` |
+| block power at TT | goal 99.03 mW; estimate | 99.01 mW, 83.4 mW of it in the banks | 99.85 mW | sign-off `power`, `goals` |
+| leakage at TT | goal below 1.356 mW | 1.339 mW | 1.356 mW | sign-off `goals` |
+| SLVT share | goal 5.6% of instances | 0.20% | 5.6% | `checks/vt_mix.py` |
+| gated transfers of 1.1's hold buffers over 5 ps at FF | goal none | **196 of 1,249** | 716 | `flow/r12/scripts/gate_skew.tcl` |
+| timing model against the block | 2 ps, or 3% pessimistic | every arc within at SS, TT and FF (worst hold -1.25 ps) | every arc within | `make views-check` |
+| scan shift at 10 ns | slack >= 0 | setup +435.9 ps | +444.9 ps | sign-off `slack` |
+| static IR drop | 3% per rail | 2.53% | 2.54% | sign-off `ir`, bumps on a 40 um pitch |
 | DRC, LVS, routing | no marker | 0 beyond the stock rules, LVS clean, routing clean | same | sign-off `drc`, `lvs`, `routing` |
-| clock-pin slew at TT | 60 ps | 35.3 ps | 35.3 ps | sign-off `clocks` |
-| port registers from the mean | 47.2 ps | 44.4 ps at SS | 44.4 ps | sign-off `clocks` |
+| clock-pin slew at TT | 60 ps | 36.5 ps | 35.3 ps | sign-off `clocks` |
+| port registers from the mean | 47.2 ps; goal 40 ps | 35.4 ps at SS | 44.4 ps | sign-off `clocks` |
 | products per 1,000 cycles | at least 4,000 | 5,000 | 5,000 | bench `test=workload` |
 | records per 1,000 cycles | at least 1,000 | 1,000 | 1,000 | bench `test=workload` |
 | coverage | 90% lines and branches | 99.6% lines, 99.4% branches | same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | same | sign-off `mutants` |
-| synthesized cells | planned 48,000 | 31,414 at five lanes (corrected plan: about 31,000) | same | sign-off `size`, runs record on lane count |
 | die area | at most 14,250 um2 | 14,222 um2 (101.4 x 140.3 um) | same | sign-off `goals` |
-| starting utilization | 54% | 54.1% (62.8% routed) | same | `checks/utilization.py` |
-| SLVT share | at most 32% of instances | 5.6% | 5.6% | `checks/vt_mix.py` |
+| starting utilization | 54% | 54.1% (62.2% routed) | 54.1% (62.8% routed) | `checks/utilization.py` |
+| RC correlation, M2 to M7 | 10% mean error | -2.2% to +4.7% signed mean on M2 to M6 (M7 under 50 nets) | -5.0% to +6.2% | `checks/rc_correlation.py` |
+| stage margins | 25 ps mean optimism | **placement +7.4, tree +61.9, global route -41.2 ps** | +15.4, -0.2, -4.2 ps | `checks/stage_margins.py` |
 | sum written after acceptance | at most 6 cycles | 5 cycles, proved on the lane | same | `formal/lta_lane` |
-| RC correlation, M2 to M7 | 10% mean error | -5.0% to +6.2% signed mean on M2 to M6 (M7 under 50 nets) | -4.9% to +6.1% | `checks/rc_correlation.py` |
-| stage margins | 25 ps mean optimism | placement +15.4, tree -0.2, global route -4.2 ps against the release stages | +15.8, -0.0, -4.0 ps | `checks/stage_margins.py` |
-| block power at TT | estimate | 99.8 mW on the workload, 83.4 mW of it in the banks | 99.8 mW | sign-off `power` |
 
 ## Status
 
 Closed: the specification and reference model, the RTL at five lanes (one change since the freeze, the
 forward select per field), the lane proof, the testbench with coverage and mutants, synthesis with clock
-gating, the floorplan by rule, scan stitched by clock gate, the clock tree, routing, GDS, the boundary ECO,
-the hand-off views from the ECO's database, every check of the sign-off command and every own check.
+gating, the floorplan by rule, scan stitched by clock gate, the clock tree, routing, GDS, every check of
+the sign-off command on release 1.2, the survey of release 1.1, the power and area goals of release 1.2
+(cell area, logic and block power, leakage, SLVT share, setup), port hold of every port path, and the
+hand-off views from release 1.2's database.
 
 Open, and known weaknesses:
 
-- The ECO's router does not hold its new wires to the corner spacing rules against the wires that it
-  keeps. Sign-off's routing check found four released nets too close to the new wires over two
-  attempts, and the ECO now reroutes them as well (`eco/freed_nets.txt`). Any change to the ECO's
-  placement or routing needs that list found again.
-- Hold at FF is +2.7 ps in `shift` and +3.0 ps in `func` on `prod_valid[4]`, inside the block, which the
-  ECO left as it was. 3,839 hold buffers remain, most on register-to-register transfers between clock
-  gates and at the ports.
-- Sign-off counts each bank at its view's own clock-pin power plus the locked 2.5 mW, about 8.3 mW, where
-  the specification takes a bank as 2.5 mW. The bank view is typical only, so the power and IR figures are
-  estimates. IR passes even so.
-- The RC correlation meets its target on the signed mean, but the net-to-net scatter is large (mean
-  absolute error 14% to 24% per layer), and the bias of a layer moved by up to 15 points between runs.
+- Hold buffers (pending): 2,331 and 170.0 um2 against the goal of 1,919 and 140 um2. About 400 sit on the
+  206 product inputs, which need about 20 ps each at FF under the SDC's 8 ps hold uncertainty, and most of
+  the functional remainder is launched by the `csr_clk` branch or the product input gate, which the plan
+  leaves out of balancing.
+- Pin nets (pending): `prod_addr[44]` and `prod_addr[40]` carry 4.24 and 4.10 fF against 3.4 fF, because
+  the legalizer moved their buffers 17 um from the west edge, where the 206 product pins share the rows.
+- Stage margins (pending): the clock-tree stage now reads 61.9 ps optimistic after its 10 ps margin
+  against the 25 ps bar. Power recovery runs in the global-route stage, after the tree stage's database,
+  and lowers the worst endpoints against it, as the design review's finding P3 foresaw. A tree margin
+  measured on this run (about 70 ps) would bring the oversizing back at the tree; recovering in the tree
+  stage as well, ahead of its database, was not tried.
+- Gated transfers: 196 of the 1,249 transfers that carried release 1.1's functional hold buffers still
+  see more than 5 ps of capture-late skew at FF, against the goal of none.
+- The power goal is met by 0.01 mW (15.58 against 15.59 mW of logic power). Power and IR are estimates:
+  sign-off counts each bank at about 8.3 mW (its view plus the locked 2.5 mW) where the specification
+  takes 2.5 mW, and the bank view is typical only.
+- The clock-gate study's cloning and branch-delay scripts were not kept in the repository; only their
+  figures are in the runs record.
+- The RC correlation's net-to-net scatter stays large (mean absolute error 14% to 24% per layer on
+  release 1.1).
 - The four-state start-up check runs on the synthesized netlist in place of the RTL, because Icarus stops
   at a member select in `lta_normalizer`.
 
@@ -87,13 +100,17 @@ nothing of it is kept in this repository.
 
 | command | what it does |
 |---|---|
-| `bash tests/run_ci.sh` | the test command run by CI: model tests, unit tests, lane proof, sign-off on the sources (lock, design, bench, mutants, coverage), the flow through placement with its checks, and the early sign-off |
-| `make synth`, `make floorplan`, `make place` | flow stages; a stage reruns when the content of its inputs changes |
-| `make ci-flow` | the flow through placement with the floorplan and constraint checks |
-| `make signoff` | everything from a clean checkout to GDS, the ECO, `signoff run` on both configurations, the own checks, the port check, the views' read-back and the survey (`SIGNOFF_ARGS=--record` renews the ECO's rows of `runs/signoff.csv`) |
+| `bash tests/run_ci.sh` | the test command run by CI: release 1.1's inputs against their release, model tests, unit tests, lane proof, sign-off on the sources (lock, design, bench, mutants, coverage), release 1.2's flow through placement with its checks, and the early sign-off |
+| `make r12-synth` ... `make r12-final` | release 1.2's flow stages; a stage reruns when the content of its inputs changes |
+| `make synth` ... `make final` | release 1.0's flow stages, the base of release 1.1 |
+| `make r12-ci-flow`, `make ci-flow` | release 1.2's and release 1.0's flow through placement with the floorplan and constraint checks |
+| `make signoff` | release 1.2 from a clean checkout to GDS, `signoff run` on its configuration, `make r12-check`, the own checks, the views' read-back, the layout picture and the survey (`SIGNOFF_ARGS=--record` renews its rows of `runs/signoff.csv`) |
+| `make signoff-1.1` | release 1.0 and its boundary ECO as released, with the ECO's sign-off, port check, own checks, views and survey |
+| `make r12-check` | port hold per mode and corner, pin nets, hold buffers and SLVT share on release 1.2's database |
+| `make survey` | power, clock arrival, setup slack and hold-gap survey of a routed database (`SURVEY_ODB=` and the other `SURVEY_` variables) |
 | `make eco` | the boundary ECO on release 1.0's routed database, into `build/flow/results/asap7/rigaudon_lta/eco/` |
 | `make eco-check`, `make eco-survey` | port hold per mode and corner and pin nets on the ECO's database; the pin-net survey before and after |
-| `make views`, `make views-check` | the hand-off views (GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode) from the ECO's database, and their read-back; `VIEW_RESULTS=` takes them from another finished run |
+| `make views`, `make views-check` | the hand-off views (GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode) from release 1.2's database, and their read-back; `VIEW_RESULTS=` takes them from another finished run |
 
 ## Contents
 
@@ -104,9 +121,10 @@ nothing of it is kept in this repository.
 | `tests/` | unit tests, CI entry point, test inputs (`tests/cases/`) |
 | `formal/` | SBY proof of the lane |
 | `model/` | Python reference model and its tests |
-| `flow/` | kit set-up, constraints by mode, synthesis, hook scripts, flow checks |
+| `flow/` | kit set-up, constraints by mode, synthesis, hook scripts, flow checks; `flow/r12/` is release 1.2's configuration, hooks and margins |
+| `survey/` | the power and area survey of a routed database |
 | `eco/` | the boundary ECO: survey, plan, edit, route and finish scripts, and the port check |
 | `checks/` | own sign-off scripts for what `signoff` does not measure |
-| `signoff/` | sign-off configurations of release 1.0 and of the ECO, their shared part, and the locked limits |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 (the ECO) and 1.2, their shared part, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout picture |
