@@ -49,7 +49,9 @@ IR drop                                     2.54%                 2.53%         
 wire length                                 195.5 mm              194.2 mm
 ==========================================  ====================  ====================  ================
 
-Sign-off of release 1.2: SIGNOFF PASS (28 checks, goals 9 of 9, record written). Logic power is
+Sign-off of release 1.2: SIGNOFF PASS (28 checks, goals 9 of 9, record written). ``signoff run
+signoff/rigaudon_lta_r12.toml --release`` at the commit "Release 1.2" (efccaae) on the same build gave
+SIGNOFF PASS (29 checks, record 18 of 18); the project's own misses below are not sign-off checks. Logic power is
 sign-off's power less its bank figure (83.44 mW in both releases); the breakdown rows are sign-off's own
 groups. Leakage includes the banks' view. Logic power fell by 5.1%, of which the clock tree gives 0.64 mW.
 

@@ -19,7 +19,8 @@ signoff` from a clean checkout of commit 724c3ff builds it and gives **SIGNOFF P
 `signoff/rigaudon_lta_r12.toml` (name `rigaudon_lta-r12`, 28 checks, its goals 9 of 9). Three of the
 project's own targets are missed and stand in `signoff/pending` (hold buffers, the pin nets of two product
 inputs, and the clock-tree stage margin), so release 1.2 is **not signed off** on them; the own checks
-give 8 of 9. See Status. Release 1.1 stays buildable
+give 8 of 9. See Status. `signoff run signoff/rigaudon_lta_r12.toml --release` at the release commit (message "Release 1.2") gives
+SIGNOFF PASS (29 checks, record included) on that run's build. Release 1.1 stays buildable
 with `make signoff-1.1`, and CI fails if any of its inputs differs from its release.
 
 ## Targets and results
