@@ -613,16 +613,23 @@ Plan
   ``flow/r12/scripts/corner_hold.tcl``, which times them one mode and one corner per session with the
   sign-off SDC: port paths to 2 ps plus the margin, crossings to the margin. An input whose every endpoint
   is short gets the common delay behind its port buffer. Other buffers go at the data pin nearest the
-  endpoint whose setup slack stays above the recovery floor with their delay added.
-- Power recovery. ``flow/r12/scripts/recover_power.tcl`` runs in the global-route stage on the global-route
-  estimate, ahead of the stage's slew, setup and hold repair. It moves SLVT cells to LVT and then steps
-  cells down in drive strength, in batches, and takes back every change whose cell or driver falls under
-  the floor, or loses hold below the margin. The floor is the setup goal plus three standard deviations of
-  the global-route estimate's error on release 1.1, 21.9 + 3 x 8.2 = 46.5 ps. The global-route repair then
-  brings every endpoint to 40 ps on its estimate (the stage margin), which stays above the goal at sign-off
-  down to 2.7 standard deviations of that error.
-- Port buffers. Placement puts every port buffer on the core edge facing its pin before detailed placement
-  (``flow/r12/scripts/port_buffers.tcl``), so the pin nets meet the bound under "Port buffers" with no ECO.
+  path's start whose setup slack stays above the recovery floor with their delay added, so that they
+  serve the other endpoints behind that pin too. Pins on a port's own net are passed over.
+- Power recovery. ``flow/r12/scripts/recover_power.tcl`` moves SLVT cells to LVT and then steps cells
+  down in drive strength, in batches, and takes back every change whose cell or driver falls under the
+  floor, or loses hold below the margin. It runs twice, each time before the database that the
+  stage-margin check reads for its stage. In the clock-tree stage it runs after that stage's repair on
+  the placement estimate, with a floor of the setup goal plus three standard deviations of that
+  estimate's error on the built tree, 21.9 + 3 x 13.7 = 63.0 ps. In the global-route stage it runs on
+  the global-route estimate ahead of the stage's slew, setup and hold repair, with a floor of the goal
+  plus three standard deviations of the global-route estimate's error on release 1.1,
+  21.9 + 3 x 8.2 = 46.5 ps. The global-route repair then brings every endpoint to 40 ps on its estimate
+  (the stage margin), which stays above the goal at sign-off down to 2.7 standard deviations of that
+  error.
+- Port buffers. Placement puts every port buffer, the scan ports' buffers included, on the core edge
+  facing its pin before detailed placement (``flow/r12/scripts/port_buffers.tcl``). Every later detailed
+  placement holds them there (``flow/r12/scripts/port_lock.tcl``), so the pin nets meet the bound under
+  "Port buffers" with no ECO.
 
 Results
 ~~~~~~~

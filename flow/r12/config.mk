@@ -65,6 +65,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(R12_DIR)/scripts/post_cts.tcl
 
+# Power recovery floor of the tree stage: the +21.9 ps setup goal plus three
+# standard deviations of the placement estimate's error on the built tree
+# (13.7 ps, flow/r12/stage_margins.toml)
+export RECOVERY_FLOOR_CTS_PS = 63.0
+
 # From the tree on, the SDC is read through flow/r12/flow.sdc, which leaves
 # the hold of the crossings between clk and csr_clk to a step of its own.
 export FLOW_SDC = $(R12_DIR)/flow.sdc

@@ -26,10 +26,11 @@ R12_PLACE_INPUTS := $(R12_RESULTS)/2_floorplan.odb flow/constraints/func.sdc $(R
   flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl $(addprefix $(R12_SCRIPTS)/,place_repair.tcl port_buffers.tcl \
   stage_margin.tcl) flow/r12/stage_margins.toml
 R12_CTS_INPUTS := $(R12_RESULTS)/3_place.odb flow/constraints/func.sdc $(R12_PLATFORM_STAMP) \
-  flow/scripts/pre_cts.tcl $(addprefix $(R12_SCRIPTS)/,post_cts.tcl stage_margin.tcl) flow/r12/stage_margins.toml \
+  flow/scripts/pre_cts.tcl $(addprefix $(R12_SCRIPTS)/,post_cts.tcl stage_margin.tcl port_lock.tcl recover_power.tcl) \
+  flow/r12/stage_margins.toml \
   flow/r12/flow.sdc
 R12_GRT_INPUTS := $(R12_RESULTS)/4_cts.odb $(R12_PLATFORM_STAMP) $(addprefix $(R12_SCRIPTS)/,pre_global_route.tcl \
-  recover_power.tcl corner_hold.tcl corner_hold_timing.tcl stage_margin.tcl) flow/r12/stage_margins.toml \
+  recover_power.tcl port_lock.tcl corner_hold.tcl corner_hold_timing.tcl stage_margin.tcl) flow/r12/stage_margins.toml \
   flow/constraints/func.sdc flow/constraints/shift.sdc
 R12_ROUTE_INPUTS := $(R12_RESULTS)/5_1_grt.odb $(R12_PLATFORM_STAMP)
 R12_FINAL_INPUTS := $(R12_RESULTS)/5_route.odb $(R12_CONFIG) $(R12_PLATFORM_STAMP) flow/scripts/final_timing.tcl

@@ -90,8 +90,13 @@ proc endpoint_pin {endpoint} {
   return [sta::find_pin [[[port_buffer $bterm] findITerm A] getName]]
 }
 
-# The data pin nearest the endpoint, walking back along the path to its
-# start, whose setup slack stays above the floor with the buffers' delay.
+# The data pin nearest the path's start whose setup slack stays above the
+# floor with the buffers' delay, so that the buffers also serve the other
+# endpoints behind that pin. The timer lists a path's pins from its endpoint
+# back to its start, so they are read in reverse. A pin on a port's own net
+# is passed over: a buffer there stands between the pin and its port buffer,
+# and the legalizer put such buffers up to 16 um from the pin, over the
+# pin-net bound.
 proc hold_place {endpoint pins count} {
   set need [expr {$::env(RECOVERY_FLOOR_PS) + 15.0 * $count}]
   set data {}
@@ -100,6 +105,7 @@ proc hold_place {endpoint pins count} {
     if {$pin eq "" || [get_property $pin direction] ne "input"} continue
     set term [sta::sta_to_db_pin $pin]
     if {$term eq "NULL" || [[$term getNet] getSigType] eq "CLOCK" || [sta::is_clock $pin]} continue
+    if {[llength [[$term getNet] getBTerms]]} continue
     lappend data $pin
   }
   if {![llength $data]} {

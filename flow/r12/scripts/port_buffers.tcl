@@ -2,7 +2,8 @@
 # Timing-driven placement pulls a port buffer toward its loads, and where a
 # bank covers the pins the legalizer then finds a row far from the pin. Every
 # port buffer is put on the core edge facing its pin before detailed
-# placement, so the pin net stays within the specification's bound.
+# placement, so the pin net stays within the specification's bound. The
+# scan ports' buffers, which the chain stitching adds, are placed alike.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -13,7 +14,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   set buffers {}
   foreach term [$net getITerms] {
-    if {[regexp {^(input|output)[0-9]+$} [[$term getInst] getName]]} {
+    if {[regexp {^(input|output)[0-9]+$|^scan_(input|output)_buffer_[0-9]+$} [[$term getInst] getName]]} {
       lappend buffers [$term getInst]
     }
   }

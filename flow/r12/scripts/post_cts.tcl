@@ -137,6 +137,7 @@ utl::info FLW 946 [format "mean clk arrival at the registers %.1f ps" [mean_cloc
 
 # TIMING REPAIR
 source [file join [file dirname [info script]] stage_margin.tcl]
+source [file join [file dirname [info script]] port_lock.tcl]
 apply_stage_margin clock_tree
 repair_timing_helper
 set_placement_padding -global \
@@ -145,6 +146,19 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# POWER RECOVERY IN THE TREE STAGE
+# Recovery runs here as well as at global route, so that this stage's
+# database, which the stage-margin check reads, carries the cells it
+# changes. The floor holds the placement estimate's error on the built tree.
+source [file join [file dirname [info script]] recover_power.tcl]
+recover_power RECOVERY_FLOOR_CTS_PS {placement}
+detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

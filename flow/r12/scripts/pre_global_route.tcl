@@ -7,11 +7,12 @@ apply_stage_margin global_route
 # The flow's global-route stage repairs slew, then setup and hold, on the
 # global-route estimate. Recovery runs first, inside the flow's own
 # procedure, so that the repairs that follow see every cell it changed.
+source [file join [file dirname [info script]] port_lock.tcl]
 source [file join [file dirname [info script]] recover_power.tcl]
 rename ::repair_design_helper ::flow_repair_design_helper
 proc ::repair_design_helper {} {
   global_route -start_incremental
-  recover_power
+  recover_power RECOVERY_FLOOR_PS {placement global_routing}
   detailed_placement
   global_route -end_incremental
   # Without a placement estimate first, the resizer stops on the swapped

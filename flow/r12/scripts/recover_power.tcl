@@ -1,16 +1,25 @@
 # POWER RECOVERY
 # Cells whose every path keeps the floor are moved from SLVT to LVT and then
-# down one drive strength at a time. It runs on the global-route parasitics
-# with both corners loaded, ahead of the flow's last slew, setup and hold
-# repair, which may size a cell back where the estimate was short. Cells are
-# visited in name order, so a run repeats exactly at a fixed thread count.
+# down one drive strength at a time, with both corners loaded, ahead of the
+# flow's last slew, setup and hold repair, which may size a cell back where
+# the estimate was short. It runs twice: in the clock-tree stage on the
+# placement estimate, before that stage's database is written, and in the
+# global-route stage on the global-route estimate. Each stage's floor is the
+# setup goal plus three standard deviations of that stage's estimate error.
+# Cells are visited in name order, so a run repeats exactly at a fixed thread
+# count.
 
-proc recovery_floor_ps {} {
-  if {![info exists ::env(RECOVERY_FLOOR_PS)] || ![string is double -strict $::env(RECOVERY_FLOOR_PS)]} {
-    utl::error FLW 970 "power recovery: RECOVERY_FLOOR_PS is not set"
+# Floor of a stage, in ps, from the environment variable that holds it
+proc recovery_floor_ps {variable} {
+  if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
+    utl::error FLW 970 "power recovery: $variable is not set"
   }
-  return $::env(RECOVERY_FLOOR_PS)
+  return $::env($variable)
 }
+
+# The parasitic estimates that recovery times with, in order: placement
+# alone in the clock-tree stage, placement then global routing after it.
+set ::recovery_estimates {placement global_routing}
 
 # Drive strength of an ASAP7 name, x1p5 read as 1.5 and xp33 as 0.33
 proc cell_drive {name} {
@@ -61,8 +70,9 @@ proc worst_slack_ps {pins {side max}} {
 proc estimate_again {} {
   # Without a placement estimate first, the resizer stops later with EST-0104
   # (inconsistent parasitics state).
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
+  foreach estimate $::recovery_estimates {
+    estimate_parasitics -$estimate
+  }
 }
 
 # Changes a batch of cells, then takes back every change whose cell or
@@ -109,8 +119,9 @@ proc change_batch {changes floor check_hold} {
   return 0
 }
 
-proc recover_power {} {
-  set floor [recovery_floor_ps]
+proc recover_power {floor_variable estimates} {
+  set ::recovery_estimates $estimates
+  set floor [recovery_floor_ps $floor_variable]
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dont_use {}
