@@ -608,7 +608,8 @@ Plan
   product port gates, the ``csr_clk`` branch, the bank clocks and the scan links are left as specified.
 - Hold margin. The flow repairs hold with both corners loaded to one margin. On release 1.1 its
   global-route estimate was at most 8.7 ps optimistic against sign-off on register paths at FF, where hold
-  binds, so ``HOLD_SLACK_MARGIN`` is 9 ps. Port paths and the ``clk``/``csr_clk`` crossings are left out of
+  binds, so ``HOLD_SLACK_MARGIN`` is 9 ps. Hold is repaired in the global-route stage only, on the
+  estimate that margin was measured on; the clock-tree stage repairs setup alone. Port paths and the ``clk``/``csr_clk`` crossings are left out of
   the flow's hold repair (``flow/r12/flow.sdc``, flow only) and repaired after global routing by
   ``flow/r12/scripts/corner_hold.tcl``, which times them one mode and one corner per session with the
   sign-off SDC: port paths to 2 ps plus the margin, crossings to the margin. An input whose every endpoint

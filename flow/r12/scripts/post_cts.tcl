@@ -136,10 +136,15 @@ foreach bank_name $::bank_clock_pins {
 utl::info FLW 946 [format "mean clk arrival at the registers %.1f ps" [mean_clock_arrival clk slow]]
 
 # TIMING REPAIR
+# Setup only. Hold is repaired once, in the global-route stage, on the
+# estimate against which the hold margin was measured. Repaired here as
+# well, on the placement estimate, it took 1,346 buffers at the tree and
+# 255 more at global route; repaired at global route alone, 1,397 (runs
+# record "Power and area recovery").
 source [file join [file dirname [info script]] stage_margin.tcl]
 source [file join [file dirname [info script]] port_lock.tcl]
 apply_stage_margin clock_tree
-repair_timing_helper
+repair_timing_helper -setup
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
