@@ -225,7 +225,7 @@ test that covers it.
        on every path its branch launches stays above the floor. The port-register gates are left out, and
        the port registers keep a margin inside the bar (40 ps).
      - per-gate latency before and after, runs record "Power and area recovery"; sign-off ``clocks``
-     - passes: no branch delay kept; product registers 35.4 ps from the mean at SS
+     - passes: no branch delay kept; product registers 34.6 ps from the mean at SS
    * - P2
      - high
      - The flow passes one hold margin and repairs with SS and FF loaded together. Release 1.0's flat
@@ -234,18 +234,20 @@ test that covers it.
      - One margin, from the flow's measured gap to sign-off (9 ps). Port paths are repaired to 2 ps plus
        that margin by a flow step that times one corner per session. No ``HB*`` cells.
      - ``make r12-check`` (port hold per mode and corner on the 1.2 database); sign-off hold
-     - passes: every port path at least 8.28 ps; sign-off hold +6.7 ps
+     - passes: every port path at least 8.39 ps; sign-off hold +7.0 ps
    * - P3
      - high
      - A recovery floor of the setup goal plus the mean stage optimism leaves many paths where the
        global-route spread (8.2 ps) puts the worst under the goal. Recovery after placement lowers the
        worst endpoints against an unchanged placement database and raises the placement optimism past the
        25 ps bar.
-     - Floor at the goal plus three standard deviations of the global-route estimate (46.5 ps). Recovery
-       runs inside the global-route stage, ahead of the database that the stage-margin check reads for that
-       stage, and that check passing is its exit gate.
+     - Floor at the goal plus three standard deviations of the stage's estimate error: 63.0 ps on the
+       placement estimate in the clock-tree stage, 46.5 ps on the global-route estimate. Recovery runs in
+       both stages, each time ahead of the database that the stage-margin check reads for that stage, and
+       that check passing is its exit gate. On the first clean run recovery ran at global route only, and
+       the clock-tree stage read +61.9 ps.
      - ``checks/stage_margins.py`` on the 1.2 run; sign-off setup against the goal
-     - fails: placement +7.4, global route -41.2, but the clock-tree stage reads +61.9 ps against 25 ps (pending)
+     - passes: placement +5.5, clock tree +11.2, global route -39.5 ps; sign-off setup +38.0 ps
    * - P4
      - high
      - The flow's power recovery runs after the global-route repair with no hold repair after it, while a
@@ -254,7 +256,7 @@ test that covers it.
      - Recovery runs before the stage's last slew, setup and hold repair, and no recovery runs on the
        routed database.
      - sign-off hold at SS and FF in both modes; router violations and sign-off ``routing`` on the 1.2 run
-     - passes: sign-off hold +6.7 ps at FF, +17.8 ps at SS; no router violation, routing passes
+     - passes: sign-off hold +7.0 ps at FF, +16.5 ps at SS; no router violation, routing passes
    * - P5
      - high
      - A flow variant only renames result folders. Changing the shared configuration, hooks, margin file
@@ -262,7 +264,7 @@ test that covers it.
      - Release 1.2 has its own configuration, hooks, margin file and platform folder in ``flow/r12``.
        Release 1.1's inputs stay as released, and a CI step fails when one differs.
      - CI step ``base_inputs``; ``make signoff-1.1`` builds release 1.1 with its ECO
-     - passes: the CI step on every landing of this release; ``make signoff-1.1`` was not run for this release, whose release 1.1 inputs are those of the clean release 1.1 run
+     - passes: the CI step on every landing of this release; ``make signoff-1.1`` in a clean checkout of 106b54e gave SIGNOFF PASS for release 1.0 (29 checks) and its ECO (30 checks), ``make eco-check`` and the own checks 9 of 9, and ``make views-check`` on release 1.1's views
 
 Control mutant of the bank read enable
 --------------------------------------

@@ -22,8 +22,8 @@ south  99    AXI4-Lite ``csr_*`` (8-bit addresses, 32-bit data) and ``csr_clk_ph
 top    2     ``VDD`` and ``VSS``, the M9 straps of the block's mesh
 =====  ====  ==========================================================================================
 
-Every switching port meets a buffer near its pin, with at most 3.4 fF on the net between them, except
-``prod_addr[44]`` and ``prod_addr[40]`` in release 1.2 (4.24 and 4.10 fF, 17 um from their pins). Signals
+Every switching port meets a buffer near its pin, with at most 3.4 fF on the net between them (2.26 fF
+at most in release 1.2). Signals
 use M1 to M7, and M8 and M9 carry only the block's power mesh. The abstract blocks every layer from M1 to
 M9 over the whole outline, so the chip routes no signal across the block.
 
@@ -140,8 +140,8 @@ combinationally in its stall logic, so its 613 ps cover that logic and the wire 
 placed against the west edge. Inside, every product input goes into its port flop and ``prod_ready``
 comes from a flop at the pin, and sign-off holds every port register within 5% of the period (47.2 ps) of
 the mean clock arrival. ``make views-check`` compares each budget with the model at SS, and the worst
-margins on release 1.2 are +82.9 ps for the product inputs (``prod_addr[45]``), +122.6 ps for
-``prod_ready``, +138.1 ps for ``rec_tready`` and +260.1 ps for the record outputs (``rec_tdata[90]``).
+margins on release 1.2 are +122.1 ps for the product inputs (``prod_weight[17]``), +111.1 ps for
+``prod_ready``, +153.7 ps for ``rec_tready`` and +257.8 ps for the record outputs (``rec_tdata[90]``).
 
 Scan
 ----
@@ -245,18 +245,18 @@ each model is written in a session with only its corner's libraries loaded. The 
 extraction rules, so each corner's SPEF is the same file. Sign-off times both modes at all three corners
 with 5% OCV on cells and nets. The kit set-up scripts, the sign-off configuration and the RC correlation
 and stage-margin records are handed over with the views. The worst slacks of release 1.2, from its
-sign-off in the run of ``make signoff`` from a clean checkout of 724c3ff, are:
+sign-off in the run of ``make signoff`` from a clean checkout of cdeaff5, are:
 
 ======  ===========  ==========  ===========  ==========
 corner  func setup   func hold   shift setup  shift hold
 ======  ===========  ==========  ===========  ==========
-SS      +33.5 ps     +18.4 ps    +435.9 ps    +17.8 ps
-TT      +121.8 ps    +13.2 ps    +456.6 ps    +13.0 ps
-FF      +166.0 ps    +6.7 ps     +467.3 ps    +6.7 ps
+SS      +38.0 ps     +16.9 ps    +437.5 ps    +16.5 ps
+TT      +150.0 ps    +14.6 ps    +458.0 ps    +12.6 ps
+FF      +187.2 ps    +7.0 ps     +468.0 ps    +7.0 ps
 ======  ===========  ==========  ===========  ==========
 
 Every path from or to a port has at least 2 ps of hold at SS and FF in both modes. The thinnest is
-``scan_in[1]`` into its first flop, +8.28 ps in ``shift`` at FF.
+``prod_weight[5]`` into its port register, +8.39 ps in ``shift`` at FF.
 
 Limits of the models
 --------------------

@@ -298,8 +298,9 @@ boundary ECO moves those 14 buffers to the nearest free sites, 2 to 10 um from t
 edge, so no site lies directly beside them, and the ECO keeps its cells 2.5 um clear of each bank's pin
 side, where the banks' data wires fan in.
 
-Release 1.2 places every port buffer on the core edge facing its pin before detailed placement, so no
-ECO is needed. Two of its 434 pin nets are over the bound (section "Power and area recovery").
+Release 1.2 places every port buffer on the core edge facing its pin before detailed placement and holds
+it there through every later legalization, so no ECO is needed. Its largest pin net is 2.26 fF
+(``csr_wdata[27]``, section "Power and area recovery").
 
 Clock tree and power
 --------------------
@@ -635,19 +636,15 @@ Plan
 Results
 ~~~~~~~
 
-On the clean run of release 1.2 (runs record "Power and area recovery") sign-off gives SIGNOFF PASS with
-every goal above that it can measure: +33.5 ps of setup at SS, +6.7 ps of hold at FF, 5,326.7 um2 of
-cells, 15.58 mW of logic power (5.1% below release 1.1), 99.01 mW in all and 1.339 mW of leakage. The
-SLVT share is 0.20%, every port path has at least 8.28 ps of hold, and the port registers sit at most
-35.4 ps from the mean. Four goals are missed and stand in the pending list or in the runs record:
+On the clean run of release 1.2 (runs record "Power and area recovery", run ``r12_final``) sign-off gives
+SIGNOFF PASS with every goal above that it can measure: +38.0 ps of setup at SS, +7.0 ps of hold at FF,
+5,313.3 um2 of cells, 15.55 mW of logic power (5.3% below release 1.1), 98.98 mW in all and 1.339 mW of
+leakage. The SLVT share is 0.16%, every port path has at least 8.39 ps of hold, the largest pin net is
+2.26 fF, the port registers sit at most 34.6 ps from the mean, and the stage-margin check passes. Two goals
+are missed and stand in the pending list:
 
-- 2,331 hold buffers (170.0 um2) against 1,919. About 400 sit on the 206 product inputs, each of which
-  needs about 20 ps at FF under the SDC's 8 ps hold uncertainty with its skid register clocked after the
-  reference.
-- Two pin nets over 3.4 fF (``prod_addr[44]`` 4.24 fF, ``prod_addr[40]`` 4.10 fF), whose buffers the
-  legalizer moved 17 um from the west edge.
-- The stage-margin check, the recovery's exit gate: the clock-tree stage reads 61.9 ps optimistic after
-  its margin against the 25 ps bar, because recovery lowers the worst endpoints after that stage's
-  database is written.
-- 196 of the 1,249 transfers of release 1.1's functional hold buffers with more than 5 ps of capture-late
-  skew at FF (716 on release 1.1), most of them launched by the branches left out of balancing.
+- 2,071 hold buffers (150.9 um2) against 1,919 and 140 um2. 595 of them hold port paths, about 480 of them on
+  the 206 product inputs, each of which needs about 20 ps at FF under the SDC's 8 ps hold uncertainty with
+  its skid register clocked after the reference.
+- 188 of the 1,249 transfers of release 1.1's functional hold buffers with more than 5 ps of capture-late
+  skew at FF (716 on release 1.1), 158 of them launched by the two branches left out of balancing.

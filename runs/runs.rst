@@ -40,10 +40,18 @@ r12_run1                 CTS         +42.1     0         +7.1       not run   no
 r12_run1                 global rt   +1.5      0         not run    0         not run   8,220 (62%)
 r12_run1                 GDS         -46.8     -168      +6.0       0         0         not recorded
 r12_run2                 GDS         +32.2     0         +6.6       0         0         8,236 (62%)
-r12_final                placement   +97.3     0         not run    not run   not run   7,757 (59%)
-r12_final                CTS         +42.1     0         +7.1       not run   not run   7,975 (60%)
-r12_final                global rt   +44.7     0         not run    0         not run   8,180 (62%)
-r12_final                GDS         +33.5     0         +6.7       0         0         8,236 (62%)
+r12_run3                 placement   +97.3     0         not run    not run   not run   7,757 (59%)
+r12_run3                 CTS         +42.1     0         +7.1       not run   not run   7,975 (60%)
+r12_run3                 global rt   +44.7     0         not run    0         not run   8,180 (62%)
+r12_run3                 GDS         +33.5     0         +6.7       0         0         8,236 (62%)
+r12_run4                 placement   +98.5     0         not run    not run   not run   7,757 (59%)
+r12_run4                 CTS         +62.8     0         +7.1       not run   not run   7,975 (60%)
+r12_run4                 global rt   +40.7     0         not run    0         not run   8,188 (62%)
+r12_run4                 GDS         +31.9     0         +3.4       0         0         8,239 (62%)
+r12_final                placement   +98.5     0         not run    not run   not run   7,757 (59%)
+r12_final                CTS         +62.8     0         -25.5      not run   not run   7,975 (60%)
+r12_final                global rt   +40.6     0         not run    0         not run   8,174 (62%)
+r12_final                GDS         +38.0     0         +4.7       0         0         8,223 (62%)
 =======================  ==========  ========  ========  =========  ========  ========  =============
 
 The second clock tree run was stopped during repair, and its figures are the repair's last line. Sign-off
@@ -69,6 +77,11 @@ Its row gives the flow's own final report on the ECO's database. Sign-off gave +
 The release 1.2 runs (runs record "Power and area recovery") build the same RTL with ``flow/r12``.
 ``r12_run1`` timed its power recovery without the changed nets' parasitics and lost setup on the counters.
 ``r12_run2`` failed sign-off's slew check on one net that recovery had weakened, and sign-off gave +32.2 ps
-of setup and +6.6 ps of hold on it. ``r12_final`` is ``make signoff`` from a clean checkout of 724c3ff;
-sign-off gave +33.5 ps of setup and +6.7 ps of hold (FF) on it. Its global-route row is the flow's report
-before the hold step that follows global routing.
+of setup and +6.6 ps of hold on it. ``r12_run3`` is ``make signoff`` from a clean checkout of 724c3ff, the
+first build released as 1.2 (commit efccaae); sign-off gave +33.5 ps of setup and +6.7 ps of hold (FF) on
+it. ``r12_run4`` (clean checkout of 0815ed5) adds power recovery in the clock-tree stage and holds the port
+buffers in place; sign-off gave +31.9 ps and +6.0 ps (FF). ``r12_final`` (clean checkout of cdeaff5)
+repairs hold only at global route, and is the build of release 1.2; sign-off gave +38.0 ps and +7.0 ps
+(FF). Their CTS rows give the tree stage's last report, after its repair and recovery; the hold repair of
+``r12_final`` runs at global route, so its tree stage reads -25.5 ps of hold before that repair. Their
+global-route rows are the flow's report before the hold step that follows global routing.

@@ -31,17 +31,17 @@ rigaudon_lta-eco,timed_endpoints,36498
 rigaudon_lta-eco,wire_length_um,195452
 rigaudon_lta-r12,bench_products_per_kcycle,5000
 rigaudon_lta-r12,bench_records_per_kcycle,1000
-rigaudon_lta-r12,cell_area_um2,5326.73
+rigaudon_lta-r12,cell_area_um2,5313.33
 rigaudon_lta-r12,core_area_um2,13241.7
 rigaudon_lta-r12,die_area_um2,14222.4
 rigaudon_lta-r12,excepted_endpoints,8
 rigaudon_lta-r12,exceptions,5
-rigaudon_lta-r12,hold_slack_ns,0.006674
-rigaudon_lta-r12,logic_power_mw,15.5752
+rigaudon_lta-r12,hold_slack_ns,0.006996
+rigaudon_lta-r12,logic_power_mw,15.5476
 rigaudon_lta-r12,max_delays_ns,0.5
 rigaudon_lta-r12,period_ns,0.943
-rigaudon_lta-r12,power_mw,99.012
-rigaudon_lta-r12,setup_slack_ns,0.033479
+rigaudon_lta-r12,power_mw,98.9844
+rigaudon_lta-r12,setup_slack_ns,0.038023
 rigaudon_lta-r12,synth_cells,31414
 rigaudon_lta-r12,timed_endpoints,36498
-rigaudon_lta-r12,wire_length_um,194230
+rigaudon_lta-r12,wire_length_um,193456

@@ -13,49 +13,52 @@ ASAP7 with OpenROAD-flow-scripts for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 The picture is release 1.2's routed layout, with the M8 and M9 mesh hidden.
 
 This is **release 1.2**: the release 1.1 RTL built again by its own flow (`flow/r12`), which groups the
-clock gates in the tree and drops its dummy loads, repairs port and clock-crossing hold one corner per
-session, recovers power ahead of the last repair and places the port buffers beside their pins. `make
-signoff` from a clean checkout of commit 724c3ff builds it and gives **SIGNOFF PASS** for
-`signoff/rigaudon_lta_r12.toml` (name `rigaudon_lta-r12`, 28 checks, its goals 9 of 9). Three of the
-project's own targets are missed and stand in `signoff/pending` (hold buffers, the pin nets of two product
-inputs, and the clock-tree stage margin), so release 1.2 is **not signed off** on them; the own checks
-give 8 of 9. See Status. `signoff run signoff/rigaudon_lta_r12.toml --release` at the release commit (message "Release 1.2") gives
-SIGNOFF PASS (29 checks, record included) on that run's build. Release 1.1 stays buildable
-with `make signoff-1.1`, and CI fails if any of its inputs differs from its release.
+clock gates in the tree and drops its dummy loads, recovers power in the tree and global-route stages
+ahead of the last repair, repairs hold once at global route, repairs port and clock-crossing hold one
+corner per session, and places and holds the port buffers beside their pins. `make signoff` from a clean
+checkout of commit cdeaff5 builds it and gives **SIGNOFF PASS** for `signoff/rigaudon_lta_r12.toml` (name
+`rigaudon_lta-r12`, 28 checks, its goals 9 of 9); the own checks give 9 of 9. Two of the project's own
+targets are missed and stand in `signoff/pending` (hold buffers, and the gated transfers with more than
+5 ps of skew), so release 1.2 is **not signed off** on them. See Status. `signoff run
+signoff/rigaudon_lta_r12.toml --release` runs at the release commit (message "Release 1.2") on that
+run's build; its verdict is added in the commit after it. Release 1.2 was first released at efccaae from a build that missed two more targets
+(pin nets and the tree's stage margin); the tag `release-1.2` now names the rebuilt release. Release 1.1
+stays buildable with `make signoff-1.1`, which passed again in a clean checkout of 106b54e, and CI fails if
+any of its inputs differs from its release.
 
 ## Targets and results
 
-Release 1.2 figures are from the run of `make signoff` from a clean checkout of 724c3ff (runs record
+Release 1.2 figures are from the run of `make signoff` from a clean checkout of cdeaff5 (runs record
 "Power and area recovery"), release 1.1 figures from the ECO's sign-off in the clean run of cfc3295 (runs
 record "Boundary ECO").
 
 | target | limit | release 1.2 | release 1.1 | from |
 |---|---|---|---|---|
-| setup at SS, 943 ps | slack >= 0; goal +21.9 ps | +33.5 ps | +29.9 ps | sign-off `slack`, `goals` |
-| hold, every corner and mode | slack >= 0 | +6.7 ps (FF), +17.8 ps at SS | +2.7 ps (`shift`, FF) | sign-off `slack` |
-| hold of every port path, SS and FF, both modes | 2 ps | +8.28 ps (`scan_in[1]`, `shift`, FF) | +2.75 ps | `make r12-check`, `make eco-check` |
-| pin net of every signal port | 3.4 fF | **4.24 fF** (`prod_addr[44]`), 2 ports over | 2.59 fF | `make r12-check`, `make eco-check` |
-| hold buffers | goal 1,919 and 140 um2 | **2,331, 170.0 um2** | 3,838, 279.8 um2 | `checks/hold_buffers.py` |
-| cell area | goal below 5,408.5 um2 | 5,326.7 um2 | 5,408.5 um2 | sign-off `goals` |
-| logic power at TT (less the banks) | goal 15.59 mW | 15.58 mW (-5.1%) | 16.41 mW | sign-off `goals` |
-| block power at TT | goal 99.03 mW; estimate | 99.01 mW, 83.4 mW of it in the banks | 99.85 mW | sign-off `power`, `goals` |
+| setup at SS, 943 ps | slack >= 0; goal +21.9 ps | +38.0 ps | +29.9 ps | sign-off `slack`, `goals` |
+| hold, every corner and mode | slack >= 0 | +7.0 ps (FF), +16.5 ps at SS | +2.7 ps (`shift`, FF) | sign-off `slack` |
+| hold of every port path, SS and FF, both modes | 2 ps | +8.39 ps (`prod_weight[5]`, `shift`, FF) | +2.75 ps | `make r12-check`, `make eco-check` |
+| pin net of every signal port | 3.4 fF | 2.26 fF (`csr_wdata[27]`) | 2.59 fF | `make r12-check`, `make eco-check` |
+| hold buffers | goal 1,919 and 140 um2 | **2,071, 150.9 um2** | 3,838, 279.8 um2 | `checks/hold_buffers.py` |
+| cell area | goal below 5,408.5 um2 | 5,313.3 um2 | 5,408.5 um2 | sign-off `goals` |
+| logic power at TT (less the banks) | goal 15.59 mW | 15.55 mW (-5.3%) | 16.41 mW | sign-off `goals` |
+| block power at TT | goal 99.03 mW; estimate | 98.98 mW, 83.4 mW of it in the banks | 99.85 mW | sign-off `power`, `goals` |
 | leakage at TT | goal below 1.356 mW | 1.339 mW | 1.356 mW | sign-off `goals` |
-| SLVT share | goal 5.6% of instances | 0.20% | 5.6% | `checks/vt_mix.py` |
-| gated transfers of 1.1's hold buffers over 5 ps at FF | goal none | **196 of 1,249** | 716 | `flow/r12/scripts/gate_skew.tcl` |
-| timing model against the block | 2 ps, or 3% pessimistic | every arc within at SS, TT and FF (worst hold -1.25 ps) | every arc within | `make views-check` |
-| scan shift at 10 ns | slack >= 0 | setup +435.9 ps | +444.9 ps | sign-off `slack` |
+| SLVT share | goal 5.6% of instances | 0.16% | 5.6% | `checks/vt_mix.py` |
+| gated transfers of 1.1's hold buffers over 5 ps at FF | goal none | **188 of 1,249** | 716 | `flow/r12/scripts/gate_skew.tcl` |
+| timing model against the block | 2 ps, or 3% pessimistic | every arc within at SS, TT and FF (worst hold -0.85 ps) | every arc within | `make views-check` |
+| scan shift at 10 ns | slack >= 0 | setup +437.5 ps | +444.9 ps | sign-off `slack` |
 | static IR drop | 3% per rail | 2.53% | 2.54% | sign-off `ir`, bumps on a 40 um pitch |
 | DRC, LVS, routing | no marker | 0 beyond the stock rules, LVS clean, routing clean | same | sign-off `drc`, `lvs`, `routing` |
-| clock-pin slew at TT | 60 ps | 36.5 ps | 35.3 ps | sign-off `clocks` |
-| port registers from the mean | 47.2 ps; goal 40 ps | 35.4 ps at SS | 44.4 ps | sign-off `clocks` |
+| clock-pin slew at TT | 60 ps | 35.9 ps | 35.3 ps | sign-off `clocks` |
+| port registers from the mean | 47.2 ps; goal 40 ps | 34.6 ps at SS | 44.4 ps | sign-off `clocks` |
 | products per 1,000 cycles | at least 4,000 | 5,000 | 5,000 | bench `test=workload` |
 | records per 1,000 cycles | at least 1,000 | 1,000 | 1,000 | bench `test=workload` |
 | coverage | 90% lines and branches | 99.6% lines, 99.4% branches | same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | same | sign-off `mutants` |
 | die area | at most 14,250 um2 | 14,222 um2 (101.4 x 140.3 um) | same | sign-off `goals` |
-| starting utilization | 54% | 54.1% (62.2% routed) | 54.1% (62.8% routed) | `checks/utilization.py` |
-| RC correlation, M2 to M7 | 10% mean error | -2.2% to +4.7% signed mean on M2 to M6 (M7 under 50 nets) | -5.0% to +6.2% | `checks/rc_correlation.py` |
-| stage margins | 25 ps mean optimism | **placement +7.4, tree +61.9, global route -41.2 ps** | +15.4, -0.2, -4.2 ps | `checks/stage_margins.py` |
+| starting utilization | 54% | 54.1% (62.1% routed) | 54.1% (62.8% routed) | `checks/utilization.py` |
+| RC correlation, M2 to M7 | 10% mean error | -2.2% to +2.7% signed mean on M2 to M6 (M7 under 50 nets) | -5.0% to +6.2% | `checks/rc_correlation.py` |
+| stage margins | 25 ps mean optimism | placement +5.5, tree +11.2, global route -39.5 ps | +15.4, -0.2, -4.2 ps | `checks/stage_margins.py` |
 | sum written after acceptance | at most 6 cycles | 5 cycles, proved on the lane | same | `formal/lta_lane` |
 
 ## Status
@@ -64,27 +67,25 @@ Closed: the specification and reference model, the RTL at five lanes (one change
 forward select per field), the lane proof, the testbench with coverage and mutants, synthesis with clock
 gating, the floorplan by rule, scan stitched by clock gate, the clock tree, routing, GDS, every check of
 the sign-off command on release 1.2, the survey of release 1.1, the power and area goals of release 1.2
-(cell area, logic and block power, leakage, SLVT share, setup), port hold of every port path, and the
-hand-off views from release 1.2's database.
+(cell area, logic and block power, leakage, SLVT share, setup), port hold of every port path, the pin-net
+bound with no ECO, the stage margins with recovery in two stages, the own checks 9 of 9, and the hand-off
+views from release 1.2's database.
 
 Open, and known weaknesses:
 
-- Hold buffers (pending): 2,331 and 170.0 um2 against the goal of 1,919 and 140 um2. About 400 sit on the
-  206 product inputs, which need about 20 ps each at FF under the SDC's 8 ps hold uncertainty, and most of
-  the functional remainder is launched by the `csr_clk` branch or the product input gate, which the plan
-  leaves out of balancing.
-- Pin nets (pending): `prod_addr[44]` and `prod_addr[40]` carry 4.24 and 4.10 fF against 3.4 fF, because
-  the legalizer moved their buffers 17 um from the west edge, where the 206 product pins share the rows.
-- Stage margins (pending): the clock-tree stage now reads 61.9 ps optimistic after its 10 ps margin
-  against the 25 ps bar. Power recovery runs in the global-route stage, after the tree stage's database,
-  and lowers the worst endpoints against it, as the design review's finding P3 foresaw. A tree margin
-  measured on this run (about 70 ps) would bring the oversizing back at the tree; recovering in the tree
-  stage as well, ahead of its database, was not tried.
-- Gated transfers: 196 of the 1,249 transfers that carried release 1.1's functional hold buffers still
-  see more than 5 ps of capture-late skew at FF, against the goal of none.
-- The power goal is met by 0.01 mW (15.58 against 15.59 mW of logic power). Power and IR are estimates:
+- Hold buffers (pending): 2,071 and 150.9 um2 against the goal of 1,919 and 140 um2, after four attempts
+  (tree settings and a 9 ps margin, port and crossing hold one corner per session, gate cloning and branch
+  delays, hold repaired at global route only). About 480 sit on the 206 product inputs, which need about
+  20 ps each at FF under the SDC's 8 ps hold uncertainty, and much of the functional remainder is
+  launched by the `csr_clk` branch or the product input gate, which the plan leaves out of balancing.
+- Gated transfers (pending): 188 of the 1,249 transfers that carried release 1.1's functional hold
+  buffers still see more than 5 ps of capture-late skew at FF, against the goal of none; 120 are launched
+  by the `csr_clk` branch and 38 by the product input gate.
+- The power goal is met by 0.04 mW (15.55 against 15.59 mW of logic power). Power and IR are estimates:
   sign-off counts each bank at about 8.3 mW (its view plus the locked 2.5 mW) where the specification
   takes 2.5 mW, and the bank view is typical only.
+- The stage margins measured on release 1.2 (placement 100.5, tree 21.2, global route 0.5 ps before the
+  margins) are recorded, not applied to `flow/r12/stage_margins.toml`.
 - The clock-gate study's cloning and branch-delay scripts were not kept in the repository; only their
   figures are in the runs record.
 - The RC correlation's net-to-net scatter stays large (mean absolute error 14% to 24% per layer on
