@@ -20,8 +20,8 @@ checkout of commit cdeaff5 builds it and gives **SIGNOFF PASS** for `signoff/rig
 `rigaudon_lta-r12`, 28 checks, its goals 9 of 9); the own checks give 9 of 9. Two of the project's own
 targets are missed and stand in `signoff/pending` (hold buffers, and the gated transfers with more than
 5 ps of skew), so release 1.2 is **not signed off** on them. See Status. `signoff run
-signoff/rigaudon_lta_r12.toml --release` runs at the release commit (message "Release 1.2") on that
-run's build; its verdict is added in the commit after it. Release 1.2 was first released at efccaae from a build that missed two more targets
+signoff/rigaudon_lta_r12.toml --release` at the release commit (0851b16, message "Release 1.2") gives
+SIGNOFF PASS (29 checks, record 18 of 18) on that run's build. Release 1.2 was first released at efccaae from a build that missed two more targets
 (pin nets and the tree's stage margin); the tag `release-1.2` now names the rebuilt release. Release 1.1
 stays buildable with `make signoff-1.1`, which passed again in a clean checkout of 106b54e, and CI fails if
 any of its inputs differs from its release.
