@@ -199,6 +199,7 @@ include eco/eco.mk
 
 # RELEASE 1.2
 include flow/r12/r12.mk
+include flow/l4/l4.mk
 include survey/survey.mk
 
 # HAND-OFF VIEWS

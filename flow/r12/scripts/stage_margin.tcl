@@ -1,6 +1,11 @@
 # Each stage repairs setup to its own margin, read from the margin record,
 # so that the stage closes to what sign-off will see and not to zero.
-set ::stage_margin_file [file normalize [file join [file dirname [info script]] .. stage_margins.toml]]
+# A product built by this flow under another name gives its own record.
+if {[info exists ::env(STAGE_MARGIN_FILE)] && $::env(STAGE_MARGIN_FILE) ne ""} {
+  set ::stage_margin_file [file normalize $::env(STAGE_MARGIN_FILE)]
+} else {
+  set ::stage_margin_file [file normalize [file join [file dirname [info script]] .. stage_margins.toml]]
+}
 
 proc apply_stage_margin {stage} {
   set path $::stage_margin_file

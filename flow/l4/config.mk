@@ -1,0 +1,18 @@
+# The four-lane derivative is built by the release 1.2 flow. Only the design,
+# its platform folder and its margin record differ.
+include $(dir $(lastword $(MAKEFILE_LIST)))../r12/config.mk
+
+L4_DIR := $(FLOW_DIR)/l4
+
+# DESIGN
+export DESIGN_NAME = rigaudon_lta_l4
+export DESIGN_NICKNAME = rigaudon_lta_l4
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform_l4/asap7
+
+# The wrapper fixes the lane count, so the top takes no parameter.
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+              $(PROJECT_ROOT)/designs/rigaudon_lta_l4.json)
+export VERILOG_TOP_PARAMS =
+
+# STAGE MARGINS
+export STAGE_MARGIN_FILE = $(L4_DIR)/stage_margins.toml

@@ -1,0 +1,59 @@
+# FOUR-LANE DERIVATIVE
+# rigaudon_lta_l4 is built by the release 1.2 flow into its own results and
+# platform folders, with its own margin record. It runs on fewer threads so
+# that both products can be built side by side.
+L4_THREADS := 6
+
+$(eval $(call product_flow,l4,L4,flow/l4/config.mk,rigaudon_lta_l4,base,$(L4_THREADS),designs/rigaudon_lta_l4.json,flow/l4/stage_margins.toml,4))
+
+L4_TOP := rigaudon_lta_l4
+L4_SIGNOFF := $(BUILD)/signoff/rigaudon_lta_l4
+L4_CHECKS := $(BUILD)/checks/l4
+L4_VIEWS := $(BUILD)/views_l4
+
+# TARGET CHECKS
+# Port hold at SS and FF in both modes, each timed in a session of its own,
+# pin nets, the hold buffers by class and the SLVT share. The derivative has
+# no hold-buffer bound, so their table is a figure. The SLVT bound is the
+# specification's, not release 1.2's recovery goal.
+L4_SLVT_PCT_MAX := 32
+
+$(eval $(call port_figures,l4,$(L4_RESULTS)/6_final.odb,$(L4_RESULTS)/6_final.spef))
+
+.PHONY: l4-check l4-views l4-views-check l4-survey l4-image
+l4-check: $(call ECO_TIMING_FILES,l4) $(ECO_WORK)/pin_nets_l4.tsv
+	@mkdir -p $(L4_CHECKS)
+	status=0; \
+	$(if $(wildcard $(L4_SIGNOFF)/report.json),,echo "l4-check: no $(L4_SIGNOFF)/report.json, block slacks not compared";) \
+	python3 checks/port_hold.py --timing $(ECO_TIMING) --tag l4 --hold-ps $(ECO_PORT_HOLD_PS) \
+	  --pin-nets $(ECO_WORK)/pin_nets_l4.tsv --bound-ff $(ECO_PIN_NET_BOUND_FF) \
+	  $(if $(wildcard $(L4_SIGNOFF)/report.json),--signoff $(L4_SIGNOFF)/report.json) || status=1; \
+	rm -f $(L4_CHECKS)/hold_buffer_classes.txt; \
+	HOLD_ODB=$(L4_RESULTS)/6_final.odb HOLD_REPORT=$(L4_CHECKS)/hold_buffer_classes.txt \
+	  openroad -exit -no_splash -threads 1 flow/reports/hold_buffer_classes.tcl \
+	  > $(L4_CHECKS)/hold_buffer_classes.log 2>&1 \
+	  && python3 survey/hold_classes.py --classes $(L4_CHECKS)/hold_buffer_classes.txt \
+	  --odb $(L4_RESULTS)/6_final.odb --report $(L4_CHECKS)/hold_buffers.txt \
+	  || { echo "l4-check: hold buffers not counted, see $(L4_CHECKS)/hold_buffer_classes.log"; status=1; }; \
+	python3 checks/vt_mix.py $(L4_RESULTS)/6_final.odb --limit $(L4_SLVT_PCT_MAX) --work $(L4_CHECKS)/vt_share \
+	  || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# The targets of flow/views/views.mk, on the derivative's final layout and
+# into its own folder
+l4-views l4-views-check: l4-%: l4-final
+	$(MAKE) --no-print-directory $* VIEW_TOP=$(L4_TOP) VIEWS=$(L4_VIEWS) VIEW_RESULTS=$(L4_RESULTS) \
+	  VIEW_PLATFORM_DIR=$(L4_PLATFORM_DIR) VIEW_CONFIG=$(L4_CONFIG)
+
+# SURVEY
+l4-survey: l4-final
+	$(MAKE) --no-print-directory survey SURVEY_ODB=$(L4_RESULTS)/6_final.odb SURVEY_STAGES=$(L4_RESULTS) \
+	  SURVEY_SIGNOFF=$(L4_SIGNOFF) SURVEY_FLOW_CONFIG=$(L4_CONFIG) SURVEY_PLATFORM=$(L4_PLATFORM_DIR) SURVEY_TAG=l4
+
+# PICTURE
+l4-image: l4-final
+	klayout -zz -r flow/scripts/layout_image.py -rd layout_def=$(L4_RESULTS)/6_final.def \
+	  -rd lefs=$(subst $(eval) ,$(comma),$(addprefix $(CURDIR)/$(L4_PLATFORM_DIR)/lef/,$(IMAGE_LEFS))) \
+	  -rd hide=M8,M9,V7,V8 -rd png=$(WORK_HOME)/layout_l4.png
+	cp $(WORK_HOME)/layout_l4.png runs/layout_l4.png
