@@ -132,7 +132,7 @@ class LongTermIntegrator:
     that it sees at the port through overrun().
     """
 
-    def __init__(self, num_lanes: int = 4):
+    def __init__(self, num_lanes: int = 5):
         if not 3 <= num_lanes <= 5:
             raise ValueError("NUM_LANES must be 3 to 5")
         self.num_lanes = num_lanes

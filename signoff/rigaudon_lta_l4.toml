@@ -18,9 +18,10 @@ figure = "hold_slack_ns"
 min = 0.0
 
 # OUTLINE
-# The specification's derivation, section "Four-lane derivative": 6,231.8 um2
-# of synthesized cells and banks at 54% give 11,578 um2 of core, 91.04 x
-# 127.17 um at 1.4:1, and the 2 um core margin a die of 95.12 x 131.57 um.
+# The specification's derivation, section "Four-lane derivative": 4,030 um2
+# of synthesized cells and eight banks of 281 um2 at 54% give 11,625 um2 of
+# core, 91.12 x 127.57 um at 1.4:1, and the 2 um core margin a die of 95.12 x
+# 131.57 um.
 [[goal]]
 figure = "die_area_um2"
 max = 12516

@@ -121,6 +121,14 @@ def read_settings(paths):
     settings = {}
     for path in paths:
         for line in Path(path).read_text().splitlines():
+            # A product's configuration includes the flow's, by a path
+            # relative to its own folder, and its own settings come after.
+            included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if included:
+                settings.update(read_settings([Path(path).parent / included.group(1)]))
+                continue
+            if line.lstrip().startswith("include"):
+                sys.exit(f"floorplan check: can't read '{line.strip()}' in {path}")
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
