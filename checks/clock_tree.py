@@ -6,8 +6,9 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from statistics import mean
 
-RESULTS = "build/flow/results/asap7/rigaudon_lta/base"
-STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb"]
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from product import ProductError, check_spef, flow_variables  # noqa: E402
+
 MODES = {"func": "flow/constraints/func.sdc", "shift": "flow/constraints/shift.sdc"}
 CORNERS = {"SS": "WC_NLDM_LIB_FILES", "TT": "TC_NLDM_LIB_FILES", "FF": "BC_NLDM_LIB_FILES"}
 SINK_SLEW_TT_PS = 60.0
@@ -118,6 +119,7 @@ puts "CLOCK_SESSION_DONE"
 
 EXTRACT_SESSION = r"""
 read_db $::env(CLOCK_ODB)
+puts "TOP [[ord::get_db_block] getName]"
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -125,7 +127,9 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {$routed} {
+if {!$::env(CLOCK_EXTRACT)} {
+  puts "NOT_EXTRACTED"
+} elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(CLOCK_RCX)
   write_spef $::env(CLOCK_SPEF)
@@ -161,34 +165,6 @@ def run_openroad(script, settings, timeout, marker, path):
     return result.stdout, None
 
 
-# FLOW SETTINGS
-# Libraries, RC and extraction rules come from the flow's own make variables,
-# so each corner reads exactly what the flow reads.
-def flow_variables(names):
-    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    root = os.getcwd()
-    command = ["make", "-s", "--no-print-directory", "-f", os.path.join(flow_home, "Makefile"),
-               f"FLOW_HOME={flow_home}", f"DESIGN_CONFIG={root}/flow/config.mk",
-               f"WORK_HOME={root}/build/flow"] + [f"print-{name}" for name in names]
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=300)
-    except subprocess.TimeoutExpired:
-        fail("make stopped after 300 s while reading the flow settings")
-    values = {}
-    for line in result.stdout.splitlines():
-        name, _, value = line.partition(": ")
-        if name in names:
-            values[name] = value.split()
-    missing = [name for name in names if not values.get(name)]
-    if result.returncode != 0 or missing:
-        fail(f"flow settings {', '.join(missing) or names} can't be read: {result.stderr.strip()[-200:]}")
-    for name in names:
-        for path in values[name]:
-            if not os.path.isfile(path):
-                fail(f"{name} names a missing file {path}")
-    return values
-
-
 def corner_session(odb, corner, mode, libraries, spef, rc_script, work):
     env = {"CLOCK_ODB": odb, "CLOCK_LIBS": " ".join(libraries), "CLOCK_SDC": MODES[mode],
            "CLOCK_SPEF": spef or "", "CLOCK_RC": rc_script}
@@ -216,8 +192,10 @@ def corner_session(odb, corner, mode, libraries, spef, rc_script, work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("odb", nargs="?", help="database with a built tree; the latest of 6_final, 5_route and "
-                                               "4_cts under the flow results when left out")
+    parser.add_argument("odb", help="database of the product with a built tree")
+    parser.add_argument("--top", required=True, help="top module of the product")
+    parser.add_argument("--config", required=True, help="flow configuration of the product")
+    parser.add_argument("--platform", required=True, help="platform folder of the product")
     parser.add_argument("--spef", help="parasitics; default: the database's own .spef beside it, else extracted "
                                        "from a routed database, else estimated from placement")
     parser.add_argument("--work", default="build/checks/clock_tree")
@@ -231,35 +209,49 @@ def main():
             fail(f"--mode takes NAME=SDC, not {item}")
         MODES[name] = sdc
 
-    odb = args.odb or next((os.path.join(RESULTS, stage) for stage in STAGES
-                            if os.path.isfile(os.path.join(RESULTS, stage))), None)
-    if odb is None or not os.path.isfile(odb):
-        fail(f"no database with a built tree ({odb or RESULTS + '/{6_final,5_route,4_cts}.odb'})")
+    odb = args.odb
+    if not os.path.isfile(odb):
+        fail(f"missing database {odb}")
     for sdc in MODES.values():
         if not os.path.isfile(sdc):
             fail(f"missing SDC {sdc}")
     os.makedirs(args.work, exist_ok=True)
 
-    settings = flow_variables(list(CORNERS.values()) + ["ADDITIONAL_LIBS", "SET_RC_TCL", "RCX_RULES"])
+    try:
+        settings = flow_variables(list(CORNERS.values()) + ["ADDITIONAL_LIBS", "SET_RC_TCL", "RCX_RULES"],
+                                  args.config, args.platform, args.work)
+    except ProductError as error:
+        fail(str(error))
 
     # PARASITICS
+    # The extraction session also reads the database's top, so it runs even
+    # when a SPEF is given.
     spef = args.spef or os.path.splitext(odb)[0] + ".spef"
     if args.spef and not os.path.isfile(args.spef):
         fail(f"missing SPEF {args.spef}")
-    if os.path.isfile(spef):
-        parasitics = f"read from {spef}"
-    else:
+    given = os.path.isfile(spef)
+    if not given:
         spef = os.path.join(args.work, os.path.basename(os.path.splitext(odb)[0]) + ".spef")
-        output, error = run_openroad(EXTRACT_SESSION, {"CLOCK_ODB": odb, "CLOCK_SPEF": spef,
-                                                       "CLOCK_RCX": settings["RCX_RULES"][0]},
-                                     1800, "EXTRACT_SESSION_DONE", os.path.join(args.work, "extract.tcl"))
-        if output is None:
-            fail(f"openroad could not read or extract {odb}: {error}")
-        if "EXTRACTED" in output:
-            parasitics = f"extracted with the kit's rules into {spef}"
-        else:
-            spef = None
-            parasitics = "estimated from placement (database not routed)"
+    output, error = run_openroad(EXTRACT_SESSION, {"CLOCK_ODB": odb, "CLOCK_SPEF": spef,
+                                                   "CLOCK_RCX": settings["RCX_RULES"][0],
+                                                   "CLOCK_EXTRACT": "0" if given else "1"},
+                                 1800, "EXTRACT_SESSION_DONE", os.path.join(args.work, "extract.tcl"))
+    if output is None:
+        fail(f"openroad could not read or extract {odb}: {error}")
+    top = next((line.split()[1] for line in output.splitlines() if line.startswith("TOP ")), None)
+    if top != args.top:
+        fail(f"{odb} holds top {top}, not {args.top}: it is not a database of the run under test")
+    if given:
+        try:
+            check_spef(spef, args.top)
+        except ProductError as error:
+            fail(str(error))
+        parasitics = f"read from {spef}"
+    elif "EXTRACTED" in output.split():
+        parasitics = f"extracted with the platform's rules into {spef}"
+    else:
+        spef = None
+        parasitics = "estimated from placement (database not routed)"
 
     # SESSIONS
     runs = {}
@@ -279,7 +271,7 @@ def main():
             fail(f"{odb} has no clock buffers: the tree is not built")
 
     # FIGURES
-    print(f"clock_tree: {odb}")
+    print(f"clock_tree: {odb} ({args.top})")
     print(f"  parasitics {parasitics}")
     print(f"  {'corner':<7}{'mode':<7}{'clock':<9}{'sinks':<11}{'count':>6}{'min ps':>9}{'mean ps':>9}{'max ps':>9}"
           f"{'skew ps':>9}{'tree slew':>11}{'sink slew':>11}")

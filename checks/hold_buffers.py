@@ -9,6 +9,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "flow/reports/hold_buffer_classes.tcl"
+sys.path.insert(0, str(ROOT / "checks"))
+from product import ProductError, check_top, database_identity  # noqa: E402
 
 
 def fail(message):
@@ -19,6 +21,7 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb")
+    parser.add_argument("--top", help="top module of the product; the database must hold it")
     parser.add_argument("--max-count", type=int, required=True)
     parser.add_argument("--max-area", type=float, required=True, help="um2")
     parser.add_argument("--report", default="build/checks/hold_buffers.txt")
@@ -26,6 +29,11 @@ def main():
 
     if not os.path.isfile(args.odb):
         fail(f"missing database {args.odb}")
+    if args.top:
+        try:
+            check_top(database_identity(args.odb)["top"], args.odb, args.top)
+        except ProductError as error:
+            fail(str(error))
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     Path(args.report).unlink(missing_ok=True)
     try:

@@ -3,6 +3,7 @@
 import argparse
 import csv
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -21,6 +22,7 @@ def main():
     parser.add_argument("--bound-ff", type=float, required=True, help="largest pin-net capacitance, fF")
     parser.add_argument("--signoff", help="report.json of the sign-off run on the database")
     parser.add_argument("--agree-ps", type=float, default=1.0)
+    parser.add_argument("--lanes", type=int, help="lane count of the product; the tables must hold its ports")
     args = parser.parse_args()
 
     failures = []
@@ -36,6 +38,19 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         print(f"port_hold: FAIL {error}")
         return 1
+
+    # PRODUCT
+    # The lane valids in the tables must be exactly the product's, so tables
+    # of another product's layout fail.
+    if args.lanes is not None:
+        expected = {f"prod_valid[{lane}]" for lane in range(args.lanes)}
+        tables = {"pin-net table": {port for port, _, _ in pin_nets}}
+        tables.update({f"{mode} {corner} timing": set(ports["hold"]) for (mode, corner), (ports, _) in timing.items()})
+        for table, ports in tables.items():
+            valids = {port for port in ports if re.fullmatch(r"prod_valid\[\d+\]", port)}
+            if valids != expected:
+                failures.append(f"{table}: lane valids {', '.join(sorted(valids)) or 'none'}, expected "
+                                f"{args.lanes} lanes")
 
     # PORT HOLD AND THE WHOLE BLOCK
     print(f"{'mode':6} {'corner':6} {'port hold':>9} {'port':18} {'setup':>8} {'hold':>8} {'sign-off':>17}")

@@ -2,55 +2,117 @@
 set -u
 cd "$(dirname "$0")/.."
 
-VARIANT=${FLOW_VARIANT:-base}
-BASE_RESULTS=build/flow/results/asap7/rigaudon_lta/base
-RESULTS=build/flow/results/asap7/rigaudon_lta/$VARIANT
-WORK=build/checks
-SYNTH_RESULTS=$RESULTS
-UTILIZATION_ARGS=()
-RC_ARGS=()
-MARGIN_ARGS=()
+usage() {
+  cat <<'EOF'
+usage: checks/run_all.sh [--preset r12|eco] [--top NAME] [--design JSON] [--config MK] [--results DIR]
+                         [--layout-results DIR] [--layout STAGE] [--platform DIR] [--margins TOML] [--work DIR]
 
-# ECO LAYOUT
-# The ECO changes no logic and has only a final layout, so the synthesized
-# netlist and the stage databases come from the base run. Its checks work in
-# a folder of their own to keep the base run's results.
-if [ "$VARIANT" = eco ]; then
-  SYNTH_RESULTS=$BASE_RESULTS
-  WORK=build/checks/eco
-  UTILIZATION_ARGS=(--synth "$BASE_RESULTS/1_synth.odb")
-  RC_ARGS=(--odb "$RESULTS/6_final.odb" --work "$WORK/rc_correlation")
-  MARGIN_ARGS=(--results "$BASE_RESULTS" --signoff-results "$RESULTS" --work "$WORK/stage_margins")
-  echo "eco: final layout $RESULTS/6_final.odb, synthesized netlist and stages from $BASE_RESULTS"
+  --top             top module of the product
+  --design          its design JSON (RTL files, lane count)
+  --config          its flow configuration (default: the one that the design JSON names)
+  --results         its flow results: synthesis and the stage databases
+  --layout-results  folder of the layout under test (default: --results)
+  --layout          database of the layout checks in --layout-results (default: 6_final); the RC
+                    correlation and the stage margins always read 6_final
+  --platform        its platform folder
+  --margins         its stage margin record
+  --work            folder for the checks' own files
+
+A preset gives every setting of a released product, and options given with it replace its values.
+With no option at all, FLOW_VARIANT=r12 or FLOW_VARIANT=eco in the environment picks that preset.
+EOF
+}
+
+# OPTIONS
+declare -A given=()
+preset=
+[ $# -gt 0 ] || preset=${FLOW_VARIANT:-}
+while [ $# -gt 0 ]; do
+  case $1 in
+    -h | --help) usage; exit 0 ;;
+    --preset | --top | --design | --config | --results | --layout-results | --layout | --platform | --margins | --work)
+      [ $# -ge 2 ] || { usage >&2; exit 2; } ;;
+    *) echo "run_all: unknown argument $1" >&2; usage >&2; exit 2 ;;
+  esac
+  if [ "$1" = --preset ]; then
+    preset=$2
+  else
+    given[${1#--}]=$2
+  fi
+  shift 2
+done
+
+# PRESETS
+# Release 1.2 is built by its own flow configuration. The ECO of release
+# 1.1 changes no logic and has only a final layout, so its synthesis and
+# stage databases are those of release 1.0 that it started from.
+declare -A setting=()
+case $preset in
+  "") ;;
+  r12)
+    setting=([top]=rigaudon_lta [design]=design.json [config]=flow/r12/config.mk
+      [results]=build/flow/results/asap7/rigaudon_lta/r12 [platform]=build/platform_r12/asap7
+      [margins]=flow/r12/stage_margins.toml [work]=build/checks/r12) ;;
+  eco)
+    setting=([top]=rigaudon_lta [design]=design.json [config]=flow/config.mk
+      [results]=build/flow/results/asap7/rigaudon_lta/base
+      [layout-results]=build/flow/results/asap7/rigaudon_lta/eco [platform]=build/platform/asap7
+      [margins]=flow/rc/stage_margins.toml [work]=build/checks/eco) ;;
+  *) echo "run_all: no preset $preset (presets: r12, eco)" >&2; exit 2 ;;
+esac
+for name in "${!given[@]}"; do
+  setting[$name]=${given[$name]}
+done
+
+missing=()
+for name in top design results platform margins work; do
+  [ -n "${setting[$name]:-}" ] || missing+=("--$name")
+done
+if [ ${#missing[@]} -gt 0 ]; then
+  echo "run_all: no ${missing[*]} given, and no product is assumed" >&2
+  usage >&2
+  exit 2
 fi
 
-# RELEASE 1.2
-# Release 1.2 has its own flow stages, margin file and platform folder.
-if [ "$VARIANT" = r12 ]; then
-  WORK=build/checks/r12
-  RC_ARGS=(--odb "$RESULTS/6_final.odb" --layer-rc build/platform_r12/asap7/setRC.tcl --work "$WORK/rc_correlation")
-  MARGIN_ARGS=(--results "$RESULTS" --margins flow/r12/stage_margins.toml --layer-rc build/platform_r12/asap7/setRC.tcl
-    --work "$WORK/stage_margins")
+TOP=${setting[top]}
+DESIGN=${setting[design]}
+RESULTS=${setting[results]}
+LAYOUT_RESULTS=${setting[layout-results]:-$RESULTS}
+LAYOUT=$LAYOUT_RESULTS/${setting[layout]:-6_final}.odb
+FINAL=$LAYOUT_RESULTS/6_final.odb
+PLATFORM=${setting[platform]}
+MARGINS=${setting[margins]}
+WORK=${setting[work]}
+
+# PRODUCT
+# The design JSON must name the same top, and gives the flow configuration
+# when none is set.
+if ! design_info=$(python3 checks/product.py --top "$TOP" --design "$DESIGN"); then
+  echo "$design_info"
+  exit 1
 fi
+LANES=$(sed -n 's/^lanes //p' <<<"$design_info")
+CONFIG=${setting[config]:-$(sed -n 's/^config //p' <<<"$design_info")}
+if [ -z "$CONFIG" ] || [ "$CONFIG" = - ]; then
+  echo "run_all: $DESIGN names no flow configuration; give --config" >&2
+  exit 2
+fi
+
+SYNTH_NETLIST=$RESULTS/1_2_yosys.v
+if [ ! -f "$SYNTH_NETLIST" ] && [ -f "$RESULTS/1_synth.v" ]; then
+  SYNTH_NETLIST=$RESULTS/1_synth.v
+fi
+
+# The placed netlist is written by the scan flush, so an old one is removed
+# first to keep the placed start-up run off a previous layout.
 mkdir -p "$WORK"
-
-SYNTH_NETLIST=$SYNTH_RESULTS/1_2_yosys.v
-if [ ! -f "$SYNTH_NETLIST" ] && [ -f "$SYNTH_RESULTS/1_synth.v" ]; then
-  SYNTH_NETLIST=$SYNTH_RESULTS/1_synth.v
-fi
 PLACED_NETLIST=$WORK/scan_flush/placed.v
+rm -f "$PLACED_NETLIST"
 
-if [ "$VARIANT" = eco ]; then
-  LATEST_ODB=$RESULTS/6_final.odb
-else
-  LATEST_ODB=$RESULTS/3_place.odb
-  for stage in 6_final 5_route 4_cts; do
-    if [ -f "$RESULTS/$stage.odb" ]; then
-      LATEST_ODB=$RESULTS/$stage.odb
-      break
-    fi
-  done
-fi
+echo "product: top $TOP, design $DESIGN (lanes ${LANES/#-/from the netlists}), flow configuration $CONFIG"
+echo "  synthesis and stages $RESULTS"
+echo "  layout $LAYOUT, routed layout $FINAL"
+echo "  platform $PLATFORM, margins $MARGINS, work $WORK"
 
 names=()
 results=()
@@ -78,15 +140,24 @@ check() {
 }
 
 # CHECKS
-check startup_rtl python3 checks/startup_sim/run.py --synth-netlist "$SYNTH_NETLIST" --work "$WORK/startup_sim"
-check startup_synth python3 checks/startup_sim/run.py --netlist "$SYNTH_NETLIST" --work "$WORK/startup_sim"
-check scan_flush python3 checks/scan_flush/run.py --odb "$LATEST_ODB" --work "$WORK/scan_flush"
-check startup_placed python3 checks/startup_sim/run.py --netlist "$PLACED_NETLIST" --work "$WORK/startup_sim"
-check vt_mix python3 checks/vt_mix.py "$LATEST_ODB" --work "$WORK/vt_mix"
-check clock_tree python3 checks/clock_tree.py "$LATEST_ODB" --work "$WORK/clock_tree"
-check utilization python3 checks/utilization.py "$LATEST_ODB" "${UTILIZATION_ARGS[@]}"
-check rc_correlation python3 checks/rc_correlation.py "${RC_ARGS[@]}"
-check stage_margins python3 checks/stage_margins.py "${MARGIN_ARGS[@]}"
+PRODUCT=(--top "$TOP")
+check startup_rtl python3 checks/startup_sim/run.py "${PRODUCT[@]}" --design "$DESIGN" \
+  --synth-netlist "$SYNTH_NETLIST" --work "$WORK/startup_sim"
+check startup_synth python3 checks/startup_sim/run.py "${PRODUCT[@]}" --design "$DESIGN" --netlist "$SYNTH_NETLIST" \
+  --work "$WORK/startup_sim"
+check scan_flush python3 checks/scan_flush/run.py "${PRODUCT[@]}" --design "$DESIGN" --odb "$LAYOUT" \
+  --work "$WORK/scan_flush"
+check startup_placed python3 checks/startup_sim/run.py "${PRODUCT[@]}" --design "$DESIGN" --netlist "$PLACED_NETLIST" \
+  --work "$WORK/startup_sim"
+check vt_mix python3 checks/vt_mix.py "$LAYOUT" "${PRODUCT[@]}" --work "$WORK/vt_mix"
+check clock_tree python3 checks/clock_tree.py "$LAYOUT" "${PRODUCT[@]}" --config "$CONFIG" --platform "$PLATFORM" \
+  --work "$WORK/clock_tree"
+check utilization python3 checks/utilization.py "$LAYOUT" "${PRODUCT[@]}" --synth "$RESULTS/1_synth.odb"
+check rc_correlation python3 checks/rc_correlation.py --odb "$FINAL" "${PRODUCT[@]}" --config "$CONFIG" \
+  --platform "$PLATFORM" --work "$WORK/rc_correlation"
+check stage_margins python3 checks/stage_margins.py "${PRODUCT[@]}" --results "$RESULTS" \
+  --signoff-results "$LAYOUT_RESULTS" --margins "$MARGINS" --config "$CONFIG" --platform "$PLATFORM" \
+  --work "$WORK/stage_margins"
 
 # SUMMARY
 failed=0
@@ -96,5 +167,5 @@ for index in "${!names[@]}"; do
   printf '%-16s %-6s %s\n' "${names[$index]}" "${results[$index]}" "${figures[$index]:-no summary line}"
   [ "${results[$index]}" = PASS ] || failed=$((failed + 1))
 done
-echo "checks: $((${#names[@]} - failed)) of ${#names[@]} passed"
+echo "checks: $((${#names[@]} - failed)) of ${#names[@]} passed ($TOP, layout $LAYOUT)"
 [ "$failed" -eq 0 ]

@@ -11,8 +11,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.dont_write_bytecode = True
-sys.path.insert(0, str(ROOT / "flow/rc"))
-from fit_layer_rc import KIT_RULES, liberty_files  # noqa: E402
+sys.path.insert(0, str(ROOT / "checks"))
+from product import check_run, check_sdc, liberty_files  # noqa: E402
 
 HELPER = ROOT / "flow/rc/endpoint_slack.tcl"
 
@@ -52,14 +52,17 @@ def run_openroad(name, environment, work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--results", default=str(ROOT / "build/flow/results/asap7/rigaudon_lta/base"))
+    parser.add_argument("--top", required=True, help="top module of the product")
+    parser.add_argument("--results", required=True, help="folder of the product's stage databases")
     parser.add_argument("--final", default="6_final.odb", help="sign-off database, in --signoff-results")
     parser.add_argument("--signoff-results", help="folder of the sign-off database; default: --results")
-    parser.add_argument("--margins", default=str(ROOT / "flow/rc/stage_margins.toml"))
+    parser.add_argument("--margins", required=True, help="the product's margin record")
+    parser.add_argument("--config", required=True, help="flow configuration of the product, for its Liberty files")
+    parser.add_argument("--platform", required=True, help="platform folder of the product")
     parser.add_argument("--sdc", default=str(ROOT / "flow/constraints/func.sdc"))
-    parser.add_argument("--layer-rc", default=str(ROOT / "build/platform/asap7/setRC.tcl"))
-    parser.add_argument("--rules", default=str(KIT_RULES))
-    parser.add_argument("--work", default=str(ROOT / "build/rc/margins"))
+    parser.add_argument("--layer-rc", help="default: the platform's setRC.tcl")
+    parser.add_argument("--rules", help="default: the platform's rcx_patterns.rules")
+    parser.add_argument("--work", required=True)
     parser.add_argument("--endpoints", type=int, default=500)
     parser.add_argument("--limit", type=float, default=25.0, help="ps of mean optimism allowed")
     parser.add_argument("--reuse", action="store_true", help="use slack files already in --work")
@@ -67,6 +70,8 @@ def main():
 
     results = Path(args.results)
     signoff_results = Path(args.signoff_results or args.results)
+    args.layer_rc = args.layer_rc or str(Path(args.platform) / "setRC.tcl")
+    args.rules = args.rules or str(Path(args.platform) / "rcx_patterns.rules")
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
@@ -84,8 +89,16 @@ def main():
         missing = [str(path) for path in needed if not path.is_file()]
         if missing:
             raise ValueError("missing " + " ".join(missing))
-        slow = " ".join(liberty_files("slow"))
-        fast = " ".join(liberty_files("fast"))
+        slow = " ".join(liberty_files("slow", args.config, args.platform, args.work))
+        fast = " ".join(liberty_files("fast", args.config, args.platform, args.work))
+
+        # RUN UNDER TEST
+        # Every database must hold the product's top, and the stages must be
+        # of the run that made the sign-off database.
+        stages = [str(results / f"{stage['database']}.odb") for stage in STAGES.values()]
+        check_run(stages, args.top, str(signoff_results / args.final))
+        for stage in STAGES.values():
+            check_sdc(results / f"{stage['database']}.sdc", args.top)
     except (OSError, ValueError, RuntimeError, tomllib.TOMLDecodeError) as error:
         print(f"stage_margins: FAIL {error}")
         return 1
@@ -122,8 +135,8 @@ def main():
     if len(worst) < args.endpoints:
         print(f"stage_margins: FAIL sign-off timed only {len(worst)} endpoints")
         return 1
-    print(f"sign-off: {args.final}, OpenRCX, slow corner; {len(worst)} worst endpoints, "
-          f"slack {signoff[worst[0]]:.1f} to {signoff[worst[-1]]:.1f} ps")
+    print(f"sign-off: {signoff_results / args.final} ({args.top}), OpenRCX, slow corner; {len(worst)} worst "
+          f"endpoints, slack {signoff[worst[0]]:.1f} to {signoff[worst[-1]]:.1f} ps")
     # An ECO layout has no stages of its own. Its sign-off timing is then
     # compared with the stages of the run that it started from.
     if signoff_results != results:

@@ -5,14 +5,13 @@ import subprocess
 import sys
 import tempfile
 
-RESULTS = "build/flow/results/asap7/rigaudon_lta/base"
-STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
 START_TARGET = 54.0
 START_TOLERANCE = 1.0
 
 AREA_DUMP = """\
 read_db $::env(UTILIZATION_ODB)
 set block [ord::get_db_block]
+puts "TOP [$block getName]"
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 puts "CORE [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}]"
@@ -39,7 +38,7 @@ def fail(message):
     sys.exit(1)
 
 
-def read_areas(odb, floorplanned=True):
+def read_areas(odb, top, floorplanned=True):
     if not os.path.isfile(odb):
         fail(f"missing database {odb}")
     # The script goes in a file because openroad carries on past an error in
@@ -63,11 +62,13 @@ def read_areas(odb, floorplanned=True):
     # with the cells, macros at their LEF outline.
     areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill, decap": 0.0}
     counts = dict.fromkeys(areas, 0)
-    core = rows = None
+    core = rows = name = None
     unplaced = outside = 0
     for line in result.stdout.splitlines():
         fields = line.split()
-        if fields[:1] == ["CORE"]:
+        if fields[:1] == ["TOP"]:
+            name = fields[1]
+        elif fields[:1] == ["CORE"]:
             core = float(fields[1]) * float(fields[2])
         elif fields[:1] == ["ROWS"]:
             rows = float(fields[1])
@@ -87,6 +88,8 @@ def read_areas(odb, floorplanned=True):
                 unplaced += 1
             elif inside != "1" and group != "macros":
                 outside += 1
+    if name != top:
+        fail(f"{odb} holds top {name}, not {top}: it is not a database of the run under test")
     if counts["cells"] == 0 or floorplanned and not (core and rows):
         fail(f"no core, rows or cells in {odb}")
     return {"areas": areas, "counts": counts, "core": core, "rows": rows, "unplaced": unplaced, "outside": outside}
@@ -94,19 +97,20 @@ def read_areas(odb, floorplanned=True):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("odb", nargs="?", help="layout; the latest stage under the flow results when left out")
+    parser.add_argument("odb", help="placed or later layout of the product")
+    parser.add_argument("--top", required=True, help="top module of the product")
     parser.add_argument("--synth", help="synthesized database that sized the core; default: 1_synth.odb beside "
                                         "the layout")
     args = parser.parse_args()
 
-    odb = args.odb or next((os.path.join(RESULTS, stage) for stage in STAGES
-                            if os.path.isfile(os.path.join(RESULTS, stage))), None)
-    if odb is None:
-        fail(f"no database under {RESULTS}")
+    odb = args.odb
     synth = args.synth or os.path.join(os.path.dirname(odb), "1_synth.odb")
+    final = read_areas(odb, args.top)
+    start = read_areas(synth, args.top, floorplanned=False)
 
-    final = read_areas(odb)
-    start = read_areas(synth, floorplanned=False)
+    # A synthesis newer than the layout sized another core.
+    if os.path.getmtime(synth) > os.path.getmtime(odb):
+        fail(f"{synth} was written after {odb}: the layout is not from this synthesis")
 
     # FIGURES
     # The starting figure is the synthesized netlist over the final core,
@@ -119,7 +123,7 @@ def main():
     start_pct = 100 * start_used / final["core"]
     density_pct = 100 * (areas["cells"] + areas["taps"]) / final["rows"]
 
-    print(f"utilization: {odb}")
+    print(f"utilization: {odb} ({args.top})")
     print(f"  {'class':<14}{'instances':>10}{'area um2':>12}")
     for name, area in areas.items():
         print(f"  {name:<14}{final['counts'][name]:>10}{area:>12.1f}")

@@ -5,8 +5,6 @@ import re
 import subprocess
 import sys
 
-RESULTS = "build/flow/results/asap7/rigaudon_lta/base"
-STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
 SLVT_LIMIT = 0.32
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_")
@@ -15,6 +13,7 @@ FLAVOUR_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 
 MASTER_COUNT = """\
 read_db $::env(VT_MIX_ODB)
+puts "TOP [[ord::get_db_block] getName]"
 set counts [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -34,15 +33,15 @@ def fail(message):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("odb", nargs="?", help="database; the latest stage under the flow results when left out")
+    parser.add_argument("odb", help="placed or later database of the product")
+    parser.add_argument("--top", help="top module of the product; the database must hold it")
     parser.add_argument("--work", default="build/checks/vt_mix")
     parser.add_argument("--limit", type=float, default=100 * SLVT_LIMIT, help="SLVT share allowed, percent")
     args = parser.parse_args()
 
-    odb = args.odb or next((os.path.join(RESULTS, stage) for stage in STAGES
-                            if os.path.isfile(os.path.join(RESULTS, stage))), None)
-    if odb is None or not os.path.isfile(odb):
-        fail(f"missing database {odb or RESULTS + '/*.odb'}")
+    odb = args.odb
+    if not os.path.isfile(odb):
+        fail(f"missing database {odb}")
 
     # MASTER COUNTS
     os.makedirs(args.work, exist_ok=True)
@@ -64,6 +63,9 @@ def main():
     # no logic and their number grows with the die, not with the Vt choice.
     # Macros have no flavour. The share is SLVT among the remaining cells.
     groups = {name: 0 for name in ["RVT", "LVT", "SLVT", "SRAM", "taps, fill, decap", "macros"]}
+    top = next((line.split()[1] for line in result.stdout.splitlines() if line.startswith("TOP ")), None)
+    if args.top and top != args.top:
+        fail(f"{odb} holds top {top}, not {args.top}: it is not a database of the run under test")
     for line in result.stdout.splitlines():
         if not line.startswith("MASTER ") or line == "MASTER_COUNT_DONE":
             continue
@@ -88,7 +90,7 @@ def main():
     share = groups["SLVT"] / logic
 
     # TABLE
-    print(f"vt_mix: {odb}")
+    print(f"vt_mix: {odb} ({top})")
     print(f"  {'class':<20}{'instances':>10}{'share':>9}")
     for name, count in groups.items():
         in_share = name in ("RVT", "LVT", "SLVT", "SRAM")

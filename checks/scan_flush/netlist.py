@@ -18,6 +18,7 @@ class Instance:
 
 class Netlist:
     def __init__(self, path):
+        self.name = None
         self.ports = {}
         self.port_bits = {}
         self.instances = {}
@@ -109,6 +110,7 @@ class Netlist:
                 modules += 1
                 if modules > 1:
                     raise NetlistError("more than one module in the netlist")
+                self.name = statement[1].lstrip("\\")
             elif head == "endmodule":
                 continue
             elif head in KEYWORDS:

@@ -7,12 +7,12 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.dirname(HERE))
 from netlist import Netlist, NetlistError  # noqa: E402
+from product import ProductError, read_design  # noqa: E402
 
-PLACED_ODB = "build/flow/results/asap7/rigaudon_lta/base/3_place.odb"
 MACRO_MODEL = "tb/models/fakeregfile_128x64.sv"
 CELL_MODELS = os.path.join(HERE, "..", "startup_sim", "cell_models.py")
-CHAINS = 8
 WINDOW = 200  # shift edges checked with every chain full of pattern
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_")
@@ -62,7 +62,7 @@ def chain_targets(netlist, net, output_groups):
     return targets
 
 
-def trace_chains(netlist):
+def trace_chains(netlist, chain_count):
     output_groups = {}
     for bit, kind in netlist.port_bits.items():
         if kind == "output" and bit.startswith("scan_out["):
@@ -70,7 +70,7 @@ def trace_chains(netlist):
 
     chains = []
     owner = {}
-    for chain in range(CHAINS):
+    for chain in range(chain_count):
         scan_in = f"scan_in[{chain}]"
         if scan_in not in netlist.port_bits:
             fail(f"no port {scan_in}")
@@ -137,7 +137,7 @@ def patterns(chain, length):
     return (marker + body)[:length]
 
 
-def write_bench(path, netlist, gates, shift_cycles, window, pattern_file):
+def write_bench(path, netlist, gates, chain_count, shift_cycles, window, pattern_file):
     lines = ["`timescale 1ns / 1ps", "", "module scan_flush_tb;", ""]
     lines.append("  // PORTS")
     for name, (kind, width) in sorted(netlist.ports.items()):
@@ -147,12 +147,12 @@ def write_bench(path, netlist, gates, shift_cycles, window, pattern_file):
         lines.append(f"  logic {size}{name}" + (f" = {value};" if kind == "input" else ";"))
     lines.append("")
     connections = ",\n".join(f"    .{name}({name})" for name in sorted(netlist.ports))
-    lines += ["  rigaudon_lta dut (", connections, "  );", ""]
+    lines += [f"  {escaped(netlist.name)} dut (", connections, "  );", ""]
     lines += [
         "  // SHIFT CLOCK",
         "  always #5 clk = ~clk;",
         "",
-        f"  logic [{CHAINS - 1}:0] pattern [{shift_cycles}];",
+        f"  logic [{chain_count - 1}:0] pattern [{shift_cycles}];",
         f"  int low [{len(gates)}];",
         f"  int high [{len(gates)}];",
         f"  int unknown [{len(gates)}];",
@@ -207,19 +207,36 @@ def write_bench(path, netlist, gates, shift_cycles, window, pattern_file):
         handle.write("\n".join(lines))
 
 
+def port_width(netlist, name):
+    kind, width = netlist.ports.get(name, (None, None))
+    if kind is None:
+        return None
+    return 1 if width is None else abs(width[0] - width[1]) + 1
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", default=PLACED_ODB)
+    parser.add_argument("--top", required=True, help="top module of the product")
+    parser.add_argument("--design", required=True, help="design JSON of the product, for its lane count")
+    parser.add_argument("--odb", help="placed or later database of the product")
     parser.add_argument("--netlist", help="use this netlist instead of writing one from the database")
-    parser.add_argument("--work", default="build/checks/scan_flush")
+    parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
+    try:
+        design = read_design(args.design)
+    except ProductError as error:
+        fail(str(error))
+    if design["top"] != args.top:
+        fail(f"design {args.design} has top {design['top']}, not {args.top}")
 
     # NETLIST
     if args.netlist:
         netlist_path = args.netlist
     else:
+        if not args.odb:
+            fail("no --odb or --netlist given")
         if not os.path.isfile(args.odb):
             fail(f"missing {args.odb}")
         netlist_path = os.path.join(args.work, "placed.v")
@@ -238,28 +255,44 @@ def main():
     except (NetlistError, IndexError, ValueError) as error:
         fail(f"{netlist_path} not read: {error}")
 
+    # PRODUCT
+    # The netlist must hold the product's top, and its ports give the lane
+    # and chain counts that size the bench.
+    source = args.odb or netlist_path
+    if netlist.name != args.top:
+        fail(f"{source} holds top {netlist.name}, not {args.top}: it is not a database of the run under test")
+    lanes = port_width(netlist, "prod_valid")
+    if lanes is None:
+        fail(f"{netlist_path} has no prod_valid port")
+    if design["lanes"] is not None and lanes != design["lanes"]:
+        fail(f"{source} has {lanes} lanes (prod_valid), the design {design['lanes']}")
+    chain_count = port_width(netlist, "scan_in")
+    if chain_count is None or chain_count != port_width(netlist, "scan_out"):
+        fail(f"{netlist_path} has no scan_in and scan_out of one width")
+
     # TRACE
-    chains, owner = trace_chains(netlist)
+    chains, owner = trace_chains(netlist, chain_count)
     scan_flops = [instance for instance in netlist.instances.values() if SCAN_FLOP.match(instance.cell)]
     plain_flops = [instance.name for instance in netlist.instances.values() if PLAIN_FLOP.match(instance.cell)]
     unchained = [instance.name for instance in scan_flops if instance.name not in owner]
     gates = [instance for instance in netlist.instances.values() if CLOCK_GATE.match(instance.cell)]
     gated = {gate.name: gate_loads(netlist, gate) for gate in gates}
     longest = max(len(chain["flops"]) for chain in chains)
-    print(f"scan_flush: traced {len(owner)} of {len(scan_flops)} scan flops in {CHAINS} chains from {netlist_path}")
+    print(f"scan_flush: traced {len(owner)} of {len(scan_flops)} scan flops in {chain_count} chains from "
+          f"{netlist_path} ({args.top}, {lanes} lanes)")
 
     # PATTERNS
     shift_cycles = 2 * longest + WINDOW
     window = (longest, longest + WINDOW)
     pattern_file = os.path.abspath(os.path.join(args.work, "patterns.mem"))
-    sequences = [patterns(chain, shift_cycles) for chain in range(CHAINS)]
+    sequences = [patterns(chain, shift_cycles) for chain in range(chain_count)]
     with open(pattern_file, "w") as handle:
         for cycle in range(shift_cycles):
-            handle.write("".join(sequences[chain][cycle] for chain in reversed(range(CHAINS))) + "\n")
+            handle.write("".join(sequences[chain][cycle] for chain in reversed(range(chain_count))) + "\n")
 
     # SIMULATION
     bench = os.path.join(args.work, "scan_flush_tb.sv")
-    write_bench(bench, netlist, gates, shift_cycles, window, pattern_file)
+    write_bench(bench, netlist, gates, chain_count, shift_cycles, window, pattern_file)
     model_dir = os.path.join(args.work, "..", "cells")
     run([sys.executable, CELL_MODELS, "--out", model_dir], 120, "cell models")
     with open(os.path.join(model_dir, "files.f")) as handle:
@@ -274,7 +307,7 @@ def main():
         fail("simulation ended without its summary")
 
     observed = {}
-    for match in re.finditer(r"^OUT (\d+) ([01xz]{%d})$" % CHAINS, log, re.M):
+    for match in re.finditer(r"^OUT (\d+) ([01xz]{%d})$" % chain_count, log, re.M):
         observed[int(match.group(1))] = match.group(2)[::-1]
     if len(observed) != shift_cycles + 1:
         fail(f"{len(observed)} of {shift_cycles + 1} output samples read")
@@ -328,7 +361,8 @@ def main():
         misses.append(f"{len(plain_flops)} flops without scan, first {plain_flops[0]}")
     if unchained:
         misses.append(f"{len(unchained)} scan flops on no chain, first {unchained[0]}")
-    passed_chains = {chain for chain in range(CHAINS) if not any(miss.startswith(f"chain {chain} ") for miss in misses)}
+    passed_chains = {chain for chain in range(chain_count)
+                     if not any(miss.startswith(f"chain {chain} ") for miss in misses)}
     if not any(set(entry[3]) & passed_chains for entry in shown):
         misses.append("no flushed chain passes a clock gate whose functional enable is low")
     lengths = "/".join(str(len(chain["flops"])) for chain in chains)
@@ -337,7 +371,7 @@ def main():
             print(f"  {miss}")
         print(f"scan_flush: FAIL {len(misses)} misses, chain lengths {lengths}")
         sys.exit(1)
-    print(f"scan_flush: PASS {CHAINS} chains, {len(owner)} flops (lengths {lengths}), "
+    print(f"scan_flush: PASS {chain_count} chains, {len(owner)} flops (lengths {lengths}), "
           f"{len(shown)} clock gates passed with the functional enable low, {shown[0][1]} "
           f"({register_names(gated[shown[0][1]])}) among them")
 

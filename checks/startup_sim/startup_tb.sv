@@ -2,7 +2,9 @@
 
 module startup_tb;
 
-  localparam int NUM_LANES = 4;
+  // The top and its lane count come from the run script, which fails the run
+  // when Icarus pads or drops bits of a port.
+  localparam int NUM_LANES = `LTA_LANES;
   localparam int ADDR_BITS = 7 + $clog2(NUM_LANES);
   localparam int HALF_PERIOD = 471;
   localparam int CORE_RESET_CYCLES = 4;
@@ -53,7 +55,7 @@ module startup_tb;
   logic                      csr_clk_phase;
   logic [7:0]                scan_out;
 
-  rigaudon_lta dut (
+  `LTA_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .rst_csr_n     (rst_csr_n),
