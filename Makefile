@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 
 RTL := $(if $(RTL_FILES),$(RTL_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-.PHONY: platform synth floorplan place cts grt route final signoff signoff-1.1 checks ci-flow floorplan-check flow-check cell-counts \
+.PHONY: platform synth floorplan place cts grt route final signoff-1.1 checks l4-checks ci-flow floorplan-check flow-check cell-counts \
   count-3 count-4 count-5 image clean-flow FORCE
 FORCE:
 
@@ -127,20 +127,44 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sig
 	@cat $(REPORTS)/6_final_timing.rpt
 
 # SIGN-OFF
-# Release 1.2 is built and signed off, and its target checks, the own
-# checks, the views' read-back and the survey run on its layout. Every step
-# runs, and the target fails if any fails. SIGNOFF_ARGS=--record renews its
-# rows of runs/signoff.csv.
+# Release 1.3 carries two products, release 1.2 and the four-lane
+# derivative. Both are built side by side, each at its own pinned thread
+# count, and then signed off side by side: sign-off, target checks, own
+# checks, the views' read-back, the picture and the survey. Every step runs,
+# and a target fails if any of its steps fails. SIGNOFF_ARGS=--record renews
+# the products' rows of runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: r12-final platform
+.PHONY: signoff signoff-r12 signoff-l4 r12-signoff-steps l4-signoff-steps
+signoff:
+	$(MAKE) --no-print-directory -j 2 r12-final l4-final
+	$(MAKE) --no-print-directory -j 2 --output-sync=target r12-signoff-steps l4-signoff-steps
+
+signoff-r12: r12-final
+	$(MAKE) --no-print-directory r12-signoff-steps
+
+signoff-l4: l4-final
+	$(MAKE) --no-print-directory l4-signoff-steps
+
+r12-signoff-steps: platform
 	status=0; \
-	signoff run signoff/rigaudon_lta_r12.toml --out $(R12_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rigaudon_lta_r12.toml -j $(R12_THREADS) --out $(R12_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory r12-check || status=1; \
 	FLOW_VARIANT=r12 checks/run_all.sh || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory r12-image || status=1; \
 	$(MAKE) --no-print-directory survey SURVEY_ODB=$(R12_RESULTS)/6_final.odb SURVEY_STAGES=$(R12_RESULTS) \
 	  SURVEY_SIGNOFF=$(R12_SIGNOFF) SURVEY_FLOW_CONFIG=$(R12_CONFIG) SURVEY_PLATFORM=$(R12_PLATFORM_DIR) || status=1; \
+	exit $$status
+
+l4-signoff-steps:
+	status=0; \
+	signoff run signoff/rigaudon_lta_l4.toml -j $(L4_THREADS) --out $(L4_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory l4-check || status=1; \
+	checks/run_all.sh --top $(L4_TOP) --design $(L4_DESIGN) --config $(L4_CONFIG) --results $(L4_RESULTS) \
+	  --platform $(L4_PLATFORM_DIR) --margins $(L4_MARGINS) --work $(L4_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory l4-views-check || status=1; \
+	$(MAKE) --no-print-directory l4-image || status=1; \
+	$(MAKE) --no-print-directory l4-survey || status=1; \
 	exit $$status
 
 # Release 1.0 and its boundary ECO (release 1.1), built and signed off as
@@ -157,6 +181,10 @@ signoff-1.1: final eco
 
 checks: r12-final
 	FLOW_VARIANT=r12 checks/run_all.sh
+
+l4-checks: l4-final
+	checks/run_all.sh --top $(L4_TOP) --design $(L4_DESIGN) --config $(L4_CONFIG) --results $(L4_RESULTS) \
+	  --platform $(L4_PLATFORM_DIR) --margins $(L4_MARGINS) --work $(L4_CHECKS)
 
 # CHECKS
 floorplan-check: place
