@@ -266,6 +266,88 @@ test that covers it.
      - CI step ``base_inputs``; ``make signoff-1.1`` builds release 1.1 with its ECO
      - passes: the CI step on every landing of this release; ``make signoff-1.1`` in a clean checkout of 106b54e gave SIGNOFF PASS for release 1.0 (29 checks) and its ECO (30 checks), ``make eco-check`` and the own checks 9 of 9, and ``make views-check`` on release 1.1's views
 
+Four-lane derivative plan
+-------------------------
+
+The plan of the four-lane derivative (specification, "Four-lane derivative") was checked against the
+project at release 1.2, and the plan was changed to fix each finding. The check also worked through the
+floorplan rule at four lanes (a core of about 91 x 127 um rejects the stack and takes two rows), the 162
+west pins, the hook scripts' name patterns under a wrapper top and the workload's count at four products
+per cycle, and found no fault there. No requirement was eased. Each finding below names the run or test
+that covers it. Until their results are in, the entries stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - result
+   * - D1
+     - high
+     - The testbench fixed five lanes and the ``rigaudon_lta`` top, was locked for the recovery work and
+       was an input of release 1.1 in CI's release-input step. The bench define that the derivative needs
+       would fail the lock and that step on its first landing.
+     - The testbench takes the lane count and the top from bench defines, with five lanes and
+       ``rigaudon_lta`` as the default. Its lock is lifted, since the recovery work is released, and the
+       testbench and model leave the release inputs. The five-lane bench, coverage and mutants keep running
+       on release 1.2's configuration, which shows that the five-lane runs are unchanged.
+     - CI steps ``r12_signoff_function`` (``signoff/rigaudon_lta_r12.toml``) and ``l4_signoff_function``
+       (``signoff/rigaudon_lta_l4.toml``), each with lock, design, bench, mutants and coverage
+     - open (runs record "Four-lane derivative")
+   * - D2
+     - high
+     - The release-input step failed on any file added under ``rtl/``, ``flow/scripts``, ``flow/synth``
+       or ``flow/constraints``, so ``rtl/rigaudon_lta_l4.sv`` alone would fail CI although no five-lane
+       file changes.
+     - The step checks the files that the builds of releases 1.1 and 1.2 read (their RTL list,
+       constraints, flow configuration, kit set-up, synthesis and hook scripts) against their releases. A
+       changed file still fails, and the step is seen to fail once on a changed file.
+     - CI step ``release_inputs`` (``tests/release_inputs.py``) on every landing, and its failing case
+       recorded once
+     - open (runs record "Four-lane derivative")
+   * - D3
+     - medium
+     - The start-up and scan-flush benches instantiate ``rigaudon_lta``, the GDS read-back expects that top
+       cell, the view scripts fix the block's name, and the two products' views would share file names. The
+       derivative's own checks and views would fail or carry the wrong name.
+     - Checks, surveys and view scripts take the top's name from the product. Each product has its own
+       views folder, with the LEF macro and the Liberty cell named after its top.
+     - own checks and ``make l4-views-check`` on the derivative's database; the same scripts on release
+       1.2's database, with its results unchanged
+     - open (runs record "Four-lane derivative")
+   * - D4
+     - high
+     - Every sign-off design entry sits in ``signoff/rigaudon_lta.design.toml``, which names the
+       five-lane design JSON and cannot be overridden. Under the wrapper the crossing targets
+       ``u_core_reset.stage1`` and ``u_csr_reset.stage1`` match nothing, and ``rec_tdata[89]`` is a
+       constant output that is not allowed.
+     - The derivative has a design file of its own, with its design JSON, the crossing targets under
+       ``u_core.``, ``rec_tdata[89]`` on the constant-output list with its reason, and feed points from its
+       own layout.
+     - ``signoff run signoff/rigaudon_lta_l4.toml`` (crossings, structure, ir)
+     - open (runs record "Four-lane derivative")
+   * - D5
+     - medium
+     - ``checks/run_all.sh`` fixes the results folder to ``rigaudon_lta/$VARIANT`` and gives a database,
+       platform and margin file of their own only to ``eco`` and ``r12``. For another product the RC and
+       stage-margin checks fall back to release 1.0's layout and report its figures.
+     - The results folder, platform and margin file are passed per product, and each check fails when the
+       database that it reads is not the run under test.
+     - own checks on the derivative's run, and once on a mismatched database, where they must fail
+     - open (runs record "Four-lane derivative")
+   * - D6
+     - medium
+     - The derivative's outline has no goal in its locked limits, although the outline joins the limits at
+       RTL freeze.
+     - Its sign-off configuration carries the goal ``die_area_um2`` at most 12,516 um\ :sup:`2`, derived in
+       the specification from its first synthesis, until the outline joins the locked limits.
+     - ``goals`` in the derivative's sign-off
+     - open (runs record "Four-lane derivative")
+
 Control mutant of the bank read enable
 --------------------------------------
 

@@ -283,3 +283,52 @@ Limits of the models
   its tolerance at SS, TT and FF on release 1.2, the two pin nets over 3.4 fF included (runs record
   "Power and area recovery"). Release 1.0's model was outside it at ``csr_araddr[6:0]`` and must not be
   used.
+
+Four-lane derivative
+--------------------
+
+``rigaudon_lta_l4`` is the same block at four lanes, with eight SRAM banks, handed over as a hard block
+of its own. Its LEF macro and its Liberty cell are both named ``rigaudon_lta_l4``. Its views are those of
+the table under "Views and corners", named after its top, and ``make l4-views`` writes them into the
+derivative's own views folder (``build/views_l4/``) from its routed database. Its die measures 95.12 x
+131.57 um (12,516 um\ :sup:`2`), 1.4 times taller than wide.
+
+=====  ====  ==========================================================================================
+edge   pins  ports
+=====  ====  ==========================================================================================
+north  20    ``clk``, ``rst_n``, ``rst_csr_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+west   162   ``prod_valid[3:0]``, ``prod_re[51:0]``, ``prod_im[51:0]``, ``prod_weight[15:0]``,
+             ``prod_addr[35:0]`` lane by lane, lane 0 at the north, with ``prod_tag`` and
+             ``prod_ready`` between lanes 1 and 2
+east   131   ``rec_tvalid``, ``rec_tdata[127:0]``, ``rec_tlast``, ``rec_tready``
+south  99    AXI4-Lite ``csr_*`` (8-bit addresses, 32-bit data) and ``csr_clk_phase``
+top    2     ``VDD`` and ``VSS``, the M9 straps of the block's mesh
+=====  ====  ==========================================================================================
+
+Clocks, resets and their minimum lengths, port budgets, scan and modes are those of the five-lane block,
+and the chip's SDC takes the same multicycle paths and reset-pin constraints with ``u_lta`` standing for
+the derivative's instance. Names inside the block carry the prefix ``u_core.`` of the wrapper's
+instance.
+
+The power feed follows the same bump array (40 um lattice per rail, VSS offset by half a pitch, 16 um
+pads, centred on the die). On this die it gives 8 VDD and 8 VSS bumps, and the ``[power]`` table of the
+derivative's sign-off configuration holds 24 feed points per rail, made by ``flow/power/feed_points.py``
+from its own floorplan.
+
+At its boundary the derivative differs from the five-lane block in these points.
+
+==================================  ==================================  ==================================
+item                                ``rigaudon_lta``                    ``rigaudon_lta_l4``
+==================================  ==================================  ==================================
+lanes, banks                        5, 10                               4, 8
+cell address (``prod_addr`` lane)   10 bits, lane in 9:7                9 bits, lane in 8:7
+``rec_tdata[89]``                   top bit of the lane field           always 0
+``STATUS`` bits 11:8                5                                   4
+``PRODUCTS[i]``                     0x20 to 0x30                        0x20 to 0x2C, 0x30 answers SLVERR
+west pins                           207                                 162
+die                                 101.364 x 140.310 um                95.12 x 131.57 um
+bumps per rail, VDD and VSS         12 and 8                            8 and 8
+==================================  ==================================  ==================================
+
+The derivative's timing, power and IR drop are not given here. They will be recorded in the runs record
+"Four-lane derivative".

@@ -23,19 +23,21 @@ Parameters
      - value
      - meaning
    * - ``NUM_LANES`` (L)
-     - 5 (3 to 5)
+     - 5 (3 to 5), 4 in ``rigaudon_lta_l4``
      - number of lanes, products per cycle
    * - ``LANE_BITS``
      - clog2(L)
      - 2 for 3 or 4 lanes, 3 for 5 lanes
    * - ``ADDR_BITS``
-     - 7 + ``LANE_BITS``
+     - 7 + ``LANE_BITS``, 9 at 4 lanes
      - cell address width, lane field in the top ``LANE_BITS`` bits and cell index in bits 6:0
 
 Ports
 -----
 
 Lane ``i`` of a packed product port sits at bits ``[W*i +: W]``, where ``W`` is the width per lane.
+At four lanes the product ports are ``prod_valid[3:0]``, ``prod_re[51:0]``, ``prod_im[51:0]``,
+``prod_weight[15:0]`` and ``prod_addr[35:0]``.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +304,7 @@ Record format
    * - 79:64
      - count (weight sum of the cell)
    * - 89:80
-     - cell address {lane, cell index}, zero-extended to 10 bits
+     - cell address {lane, cell index}, zero-extended to 10 bits (bit 89 is 0 at 4 lanes)
    * - 90
      - zero-count flag, set when the count is 0
    * - 91
@@ -424,7 +426,7 @@ are not zero is unmapped. Bits not listed read 0 and ignore writes.
      - ro
      -
      - bit 0 ``READY`` (``prod_ready``), bit 1 ``SWEEP``, bit 2 ``DUMP``, bit 3 ``OVERRUN``, bit 4
-       ``PARITY``, bits 11:8 ``NUM_LANES``
+       ``PARITY``, bits 11:8 ``NUM_LANES`` (4 in ``rigaudon_lta_l4``)
    * - 0x0C
      - ``COUNTER_CLEAR``
      - wo
@@ -439,7 +441,7 @@ are not zero is unmapped. Bits not listed read 0 and ignore writes.
      - ``PRODUCTS[i]``, i < L
      - rw
      - 0
-     - beats accepted on lane ``i``
+     - beats accepted on lane ``i`` (0x20 to 0x2C at 4 lanes)
    * - 0x40
      - ``INTEGRATIONS``
      - rw
@@ -528,7 +530,8 @@ The slave takes at most one write and one read at a time.
    * - read of a mapped register
      - OKAY
      - its value (``COUNTER_CLEAR`` reads 0)
-   * - read of an unmapped address (unaligned, 0x14 to 0x1C, ``PRODUCTS[i]`` for i ≥ L, 0x5C and above)
+   * - read of an unmapped address (unaligned, 0x14 to 0x1C, ``PRODUCTS[i]`` for i ≥ L (from 0x30 at 4
+       lanes), 0x5C and above)
      - SLVERR
      - data 0
    * - write of ``CONTROL``

@@ -648,3 +648,174 @@ are missed and stand in the pending list:
   its skid register clocked after the reference.
 - 188 of the 1,249 transfers of release 1.1's functional hold buffers with more than 5 ps of capture-late
   skew at FF (716 on release 1.1), 158 of them launched by the two branches left out of balancing.
+
+Four-lane derivative
+--------------------
+
+Release 1.3 adds a second product, the four-lane derivative ``rigaudon_lta_l4``. It is the same RTL at
+four lanes and eight banks, the lane count that the customer planned, built by release 1.2's flow into an
+outline of its own. Release 1.2 stays as released. The derivative also shows that the flow follows the lane
+count and the top's name with no hand edits, in the floorplan, pins, power grid, clock tree, scan, repair,
+checks and views.
+
+Top level
+~~~~~~~~~
+
+The top ``rigaudon_lta_l4`` (``rtl/rigaudon_lta_l4.sv``) instantiates ``rigaudon_lta`` as ``u_core`` with
+``NUM_LANES`` = 4 and contains nothing else. We need the wrapper because sign-off reads a top with no
+parameter override. Every file of the five-lane RTL is unchanged.
+
+Flattening puts the instance name ``u_core.`` in front of every inner name. The two reset crossings
+therefore end at ``u_core.u_core_reset.stage1`` and ``u_core.u_csr_reset.stage1``, and the banks are
+``u_core.g_lane[i].u_lane.u_ping.u_macro`` and ``u_core.g_lane[i].u_lane.u_pong.u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 60 14
+
+   * - interface
+     - edge
+     - ports
+     - pins
+   * - product input
+     - west
+     - ``prod_valid[3:0]``, ``prod_re[51:0]``, ``prod_im[51:0]``, ``prod_weight[15:0]``,
+       ``prod_addr[35:0]``, ``prod_tag``, output ``prod_ready``
+     - 162
+   * - record output
+     - east
+     - ``rec_tvalid``, ``rec_tdata[127:0]``, ``rec_tlast``, input ``rec_tready``
+     - 131
+   * - register port
+     - south
+     - AXI4-Lite ``csr_*`` (8-bit addresses, 32-bit data), output ``csr_clk_phase``
+     - 99
+   * - clock, resets, scan
+     - north
+     - ``clk``, ``rst_n``, ``rst_csr_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 20
+
+The west edge carries 4 + 52 + 52 + 16 + 36 + 1 + 1 = 162 pins, against 207 at five lanes. The other
+edges, the port budgets, clocks, modes and uncertainty are those of the five-lane block.
+
+Address, record and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell address is 9 bits wide, with the lane in bits 8:7 and the cell index in bits 6:0. The record
+keeps its 10-bit cell field in bits 89:80 and zero-extends the address into it, so ``rec_tdata[89]`` is 0
+in every record. The derivative's sign-off configuration lists it as a constant output with that reason.
+
+The register map keeps its layout. The entries that depend on the lane count read as follows at four
+lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - address
+     - register
+     - at four lanes
+   * - 0x00
+     - ``CONTROL``
+     - ``LANE_ENABLE[3:0]`` in bits 11:8, reset value ``0x00000F00``
+   * - 0x08
+     - ``STATUS``
+     - bits 11:8 read 4
+   * - 0x20 to 0x2C
+     - ``PRODUCTS[0]`` to ``PRODUCTS[3]``
+     - beats accepted on each lane
+   * - 0x30 to 0x3C
+     - none
+     - unmapped, SLVERR (0x30 is ``PRODUCTS[4]`` at five lanes)
+   * - 0x40 to 0x58
+     - ``INTEGRATIONS`` to ``SATURATED_RECORDS``
+     - same addresses as at five lanes
+
+Inside ``lta_counters`` the counters after the lane counters are indexed from ``NUM_LANES`` on (4 to 10
+at four lanes, 5 to 11 at five), and ``lta_csr`` maps each bus address to its index. The index is not
+seen at any port.
+
+Throughput at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four lanes take four beats per cycle, so with ``prod_ready`` high in every cycle the workload gives 4,000
+products per 1,000 cycles. The locked bench goals stay at 4,000 products and 1,000 records per 1,000
+cycles. The product goal then has no margin, and the workload must present a beat on every lane in every
+cycle of its whole integrations. A dump of 4 x 128 = 512 records takes 512 cycles plus the pipeline
+latency, inside the shortest legal integration of 1,024 cycles.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline follows from its first synthesis (29,014 cells, 6,231.8 um\ :sup:`2` with the
+eight banks) by the formulas of "Floorplan". Synthesis counts each bank at its Liberty area of
+275.2 um\ :sup:`2`, and the formula at its size of 281 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - A\ :sub:`cells`
+     - 6,231.8 - 8 x 275.2 = 4,030 um\ :sup:`2`
+   * - A\ :sub:`core`
+     - (4,030 + 8 x 281) / 0.54 = 11,625 um\ :sup:`2`
+   * - W x H
+     - 91.12 x 127.57 um
+   * - die, with the 2 um core margin
+     - 95.12 x 131.57 um, 12,516 um\ :sup:`2`
+   * - core, snapped to rows and sites
+     - 91.04 x 127.17 um, 11,578 um\ :sup:`2`
+   * - starting utilization
+     - 54.2% (6,277 um\ :sup:`2` of cells and banks)
+
+The flow's floorplan step gives the same die and core. The die area is held as the goal
+``die_area_um2`` at most 12,516 um\ :sup:`2` in the derivative's sign-off configuration, until the outline
+joins its locked limits.
+
+The floorplan rule of "Floorplan" picks the arrangement from this core. A single stack is rejected,
+because four lane blocks need L · h = 150.4 um by the formula (146.4 um as the script counts them, with a
+4 um gap between blocks and none at the core edges) against 127.17 um of core height. Two rows fit. Two
+lane blocks and the west strip take 82.3 um of the 91.04 um width, and the two rows take 75.2 um of the
+height, which leaves 52 um for the band. Lanes 0 and 1 stand along the north edge and lanes 2 and 3 along
+the south edge, with the drain, normalizer and register block in the band between them. The figures below
+come from the floorplan script's report of the derivative's first floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - A\ :sub:`lane` (um\ :sup:`2`)
+     - 290.8 to 300.3
+   * - core W x H (um)
+     - 91.04 x 127.17
+   * - channel C and lane block w x h (um)
+     - 18.9, and 39.6 x 37.6
+   * - west strip s (um)
+     - 3.03
+   * - arrangement
+     - two rows (lanes 0 and 1 north at y = 95.712 um, lanes 2 and 3 south at y = 2.160 um)
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+- ``make l4-synth`` to ``make l4-final`` run release 1.2's flow with the derivative's design name, top
+  and lane count. The derivative has its own results folder
+  (``build/flow/results/asap7/rigaudon_lta_l4/base/``), platform folder (``build/platform_l4/asap7``)
+  and margin record (``flow/l4/stage_margins.toml``). The margin record holds release 1.2's margins until
+  the derivative's own are measured.
+- ``flow/power/feed_points.py`` generates the power feed points from the die and M9 straps of the
+  derivative's own floorplan, on the bump array of "Power feed". The die takes 8 VDD and 8 VSS bumps at
+  40 um pitch per rail, with 24 feed points per rail.
+- ``signoff/rigaudon_lta_l4.toml`` includes the locked ``signoff/rigaudon_lta_l4.limits.toml``, which holds
+  the five-lane block's limits less its outline goal, and a design file of its own. That file names the
+  derivative's design JSON, the crossing targets under ``u_core.``, the constant output
+  ``rec_tdata[89]`` and the feed points.
+- ``make l4-check`` holds the derivative to the port-hold and pin-net bounds of "Port buffers" and
+  counts its hold buffers by class, as ``make r12-check`` does for release 1.2. ``make l4-views`` and
+  ``make l4-views-check`` write its views and read them back.
+
+The derivative's timing, power and IR drop will be recorded in the runs record "Four-lane derivative".

@@ -15,7 +15,12 @@ SURVEY_JOBS ?= 4
 # differs from the surveyed one (an ECO), for a second hold comparison.
 SURVEY_STAGE_SIGNOFF ?=
 
-SURVEY_HOLD_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(SURVEY_FLOW_CONFIG))
+# The margin is read as the flow reads it, since a product's configuration
+# may take it from the file that it includes.
+FLOW_HOME ?= /opt/orfs/flow
+SURVEY_HOLD_MARGIN ?= $(shell MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(SURVEY_FLOW_CONFIG)) PLATFORM_DIR=$(abspath $(SURVEY_PLATFORM)) \
+  WORK_HOME=$(SURVEY_DIR)/flow FLOW_VARIANT=print print-HOLD_SLACK_MARGIN | sed -n 's/^HOLD_SLACK_MARGIN: *//p')
 
 SURVEY_DIR = $(abspath $(SURVEY_OUT))
 SURVEY_FROM = $(abspath $(SURVEY_SIGNOFF))
@@ -43,7 +48,7 @@ survey-reports: $(SURVEY_REPORTS)
 $(SURVEY_LIBRARIES): survey/libraries.py $(SURVEY_SIGNOFF)/timing/func/SS/sta.tcl \
   $(SURVEY_SIGNOFF)/timing/func/FF/sta.tcl $(SURVEY_SIGNOFF)/power/power.tcl $(SURVEY_FLOW_CONFIG)
 	python3 survey/libraries.py --signoff $(SURVEY_FROM) --flow-config $(SURVEY_FLOW_CONFIG) \
-	  --platform $(SURVEY_PLATFORM) --out $@
+	  --platform $(SURVEY_PLATFORM) --flow-home $(FLOW_HOME) --out $@
 
 # CLOCK ARRIVAL
 # The fast corner's session also traces the functional hold transfers.
@@ -106,7 +111,8 @@ $(SURVEY_DIR)/hold/report.txt: $(SURVEY_DIR)/hold/flow.tsv $(SURVEY_DIR)/hold/ro
 	python3 survey/hold_gap.py --work $(@D) --signoff $(SURVEY_FROM) \
 	  $(if $(SURVEY_STAGE_SIGNOFF),--stage-signoff $(abspath $(SURVEY_STAGE_SIGNOFF))) \
 	  --stage-odb $(abspath $(SURVEY_STAGES))/5_1_grt.odb --odb $(abspath $(SURVEY_ODB)) \
-	  --margin $(SURVEY_HOLD_MARGIN) --report $@ > $(@D)/report.log || { cat $(@D)/report.log; exit 1; }
+	  --margin $(or $(SURVEY_HOLD_MARGIN),$(error survey: no HOLD_SLACK_MARGIN from $(SURVEY_FLOW_CONFIG))) \
+	  --report $@ > $(@D)/report.log || { cat $(@D)/report.log; exit 1; }
 
 # HOLD BUFFER CLASSES
 $(SURVEY_DIR)/hold_classes/classes.txt: $(SURVEY_ODB) flow/reports/hold_buffer_classes.tcl

@@ -7,6 +7,7 @@ L4_THREADS := 6
 $(eval $(call product_flow,l4,L4,flow/l4/config.mk,rigaudon_lta_l4,base,$(L4_THREADS),designs/rigaudon_lta_l4.json,flow/l4/stage_margins.toml,4))
 
 L4_TOP := rigaudon_lta_l4
+L4_LANES := 4
 L4_SIGNOFF := $(BUILD)/signoff/rigaudon_lta_l4
 L4_CHECKS := $(BUILD)/checks/l4
 L4_VIEWS := $(BUILD)/views_l4
@@ -18,25 +19,47 @@ L4_VIEWS := $(BUILD)/views_l4
 # specification's, not release 1.2's recovery goal.
 L4_SLVT_PCT_MAX := 32
 
-$(eval $(call port_figures,l4,$(L4_RESULTS)/6_final.odb,$(L4_RESULTS)/6_final.spef))
+# Port paths are timed by the scripts of the boundary ECO, one mode and one
+# corner a session, but with the derivative's own platform and into its own
+# folder, so that release 1.2's check can run beside this one.
+L4_FLOW_FILES := $(L4_CHECKS)/flow_files.txt
+L4_TIMING := $(L4_CHECKS)/timing
+L4_TIMING_FILES := $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(L4_TIMING)/l4_$(mode)_$(corner).txt))
+
+$(L4_FLOW_FILES): $(L4_PLATFORM_DIR)/config.mk $(L4_CONFIG)
+	@mkdir -p $(@D)
+	$(ORFS_L4) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
+	  print-PLATFORM_TCL > $@.tmp
+	mv $@.tmp $@
+
+$(L4_TIMING)/l4_%.txt: $(L4_RESULTS)/6_final.odb $(L4_RESULTS)/6_final.spef $(L4_FLOW_FILES) eco/port_timing.tcl \
+  flow/constraints/func.sdc flow/constraints/shift.sdc
+	@mkdir -p $(@D)
+	ECO_ODB=$(L4_RESULTS)/6_final.odb ECO_SPEF=$(L4_RESULTS)/6_final.spef ECO_MODE=$(word 1,$(subst _, ,$*)) \
+	  ECO_CORNER=$(word 2,$(subst _, ,$*)) ECO_FLOW_FILES=$(L4_FLOW_FILES) ECO_TIMING=$@ \
+	  openroad -exit -no_splash -threads 1 eco/port_timing.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+
+$(L4_CHECKS)/pin_nets.tsv: $(L4_RESULTS)/6_final.odb $(L4_RESULTS)/6_final.spef eco/pin_nets.tcl
+	@mkdir -p $(@D)
+	PIN_NETS_ODB=$(L4_RESULTS)/6_final.odb PIN_NETS_SPEF=$(L4_RESULTS)/6_final.spef PIN_NETS_TABLE=$@ \
+	  openroad -exit -no_splash -threads 1 eco/pin_nets.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 
 .PHONY: l4-check l4-views l4-views-check l4-survey l4-image
-l4-check: $(call ECO_TIMING_FILES,l4) $(ECO_WORK)/pin_nets_l4.tsv
-	@mkdir -p $(L4_CHECKS)
+l4-check: $(L4_TIMING_FILES) $(L4_CHECKS)/pin_nets.tsv
 	status=0; \
 	$(if $(wildcard $(L4_SIGNOFF)/report.json),,echo "l4-check: no $(L4_SIGNOFF)/report.json, block slacks not compared";) \
-	python3 checks/port_hold.py --timing $(ECO_TIMING) --tag l4 --hold-ps $(ECO_PORT_HOLD_PS) \
-	  --pin-nets $(ECO_WORK)/pin_nets_l4.tsv --bound-ff $(ECO_PIN_NET_BOUND_FF) \
+	python3 checks/port_hold.py --timing $(L4_TIMING) --tag l4 --lanes $(L4_LANES) --hold-ps $(ECO_PORT_HOLD_PS) \
+	  --pin-nets $(L4_CHECKS)/pin_nets.tsv --bound-ff $(ECO_PIN_NET_BOUND_FF) \
 	  $(if $(wildcard $(L4_SIGNOFF)/report.json),--signoff $(L4_SIGNOFF)/report.json) || status=1; \
 	rm -f $(L4_CHECKS)/hold_buffer_classes.txt; \
-	HOLD_ODB=$(L4_RESULTS)/6_final.odb HOLD_REPORT=$(L4_CHECKS)/hold_buffer_classes.txt \
+	HOLD_ODB=$(L4_RESULTS)/6_final.odb HOLD_TOP=$(L4_TOP) HOLD_REPORT=$(L4_CHECKS)/hold_buffer_classes.txt \
 	  openroad -exit -no_splash -threads 1 flow/reports/hold_buffer_classes.tcl \
 	  > $(L4_CHECKS)/hold_buffer_classes.log 2>&1 \
 	  && python3 survey/hold_classes.py --classes $(L4_CHECKS)/hold_buffer_classes.txt \
 	  --odb $(L4_RESULTS)/6_final.odb --report $(L4_CHECKS)/hold_buffers.txt \
 	  || { echo "l4-check: hold buffers not counted, see $(L4_CHECKS)/hold_buffer_classes.log"; status=1; }; \
-	python3 checks/vt_mix.py $(L4_RESULTS)/6_final.odb --limit $(L4_SLVT_PCT_MAX) --work $(L4_CHECKS)/vt_share \
-	  || status=1; \
+	python3 checks/vt_mix.py $(L4_RESULTS)/6_final.odb --top $(L4_TOP) --limit $(L4_SLVT_PCT_MAX) \
+	  --work $(L4_CHECKS)/vt_share || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

@@ -7,9 +7,13 @@
 #   port          the driver is an input pin or its port buffer, or a load
 #                 is an output pin or its port buffer
 #   functional    any other register to register path
-# Usage: HOLD_ODB=... [HOLD_REPORT=...] openroad -exit hold_buffer_classes.tcl
+# Usage: HOLD_ODB=... [HOLD_REPORT=...] [HOLD_TOP=...] openroad -exit hold_buffer_classes.tcl
+# HOLD_TOP names the product's top, and a database of another top is refused.
 if {![info exists ::env(HOLD_NO_READ)]} { read_db $::env(HOLD_ODB) }
 set block [ord::get_db_block]
+if {[info exists ::env(HOLD_TOP)] && [$block getName] ne $::env(HOLD_TOP)} {
+  utl::error FLW 954 "hold classes: the database holds [$block getName], not $::env(HOLD_TOP)"
+}
 
 proc is_hold_buffer {inst} {
   return [regexp {^(hold[0-9]+|corner_hold_[0-9]+)$} [$inst getName]]

@@ -11,6 +11,7 @@ def replace_once(text, pattern, replacement, what, flags=re.M):
 
 
 parser = argparse.ArgumentParser()
+parser.add_argument("--top", required=True)
 parser.add_argument("--raw", required=True)
 parser.add_argument("--notes", required=True)
 parser.add_argument("--corner", required=True)
@@ -45,7 +46,7 @@ voltage, temperature = voltage.group(1), temperature.group(1)
 # stricter readers refuse.
 text = replace_once(text, r"^(\s*area : [0-9.]+)\s*$", r"\1;", "area")
 text = replace_once(text, r'comment\s*:\s*"";',
-                    f'comment : "rigaudon_lta timing model, functional mode, {args.corner} corner";', "comment")
+                    f'comment : "{args.top} timing model, functional mode, {args.corner} corner";', "comment")
 
 # The block's supplies come out as plain inputs. They are written as pg_pin
 # groups, as in the kit's cell libraries.
@@ -65,7 +66,7 @@ if bank_ports:
     bank_note = f"{len(bank_ports)} pins have a path that starts or ends at a bank and are marked below."
 else:
     bank_note = "No pin has a path that starts or ends at a bank."
-header = f"""/* Timing model of rigaudon_lta in functional mode at the {args.corner} corner, {voltage} V and {temperature} C.
+header = f"""/* Timing model of {args.top} in functional mode at the {args.corner} corner, {voltage} V and {temperature} C.
    Written by write_timing_model (flow/views/write_views.tcl) and finish_liberty.py
    from the routed database of the {args.run}, with its OpenRCX parasitics.
    Every arc includes the block's clock tree, whose mean insertion delay here is

@@ -1,5 +1,5 @@
 set out $::env(VIEWS_DIR)
-set block rigaudon_lta
+set block $::env(VIEWS_TOP)
 
 # FLOW FILES
 # Written by the flow's print targets, one 'NAME: value' line each

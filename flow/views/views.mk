@@ -1,4 +1,7 @@
 # HAND-OFF VIEWS
+# Every view is named after the product's top and written into the
+# product's own views folder. The defaults are release 1.2's.
+VIEW_TOP ?= rigaudon_lta
 VIEWS ?= $(BUILD)/views
 VIEW_SOURCE := $(VIEWS)/source
 VIEW_WORK := $(VIEWS)/work
@@ -6,26 +9,36 @@ VIEW_CHECKS := $(VIEWS)/check
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_THREADS ?= 1
-VIEW_RUN ?= $(notdir $(VIEW_RESULTS)) results, sources $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+)
 
-VIEW_FILES := $(addprefix $(VIEWS)/rigaudon_lta,.gds .lef .v _pg.v) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rigaudon_lta_$(corner).lib $(VIEWS)/rigaudon_lta_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/rigaudon_lta_$(mode).sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/$(VIEW_TOP),.gds .lef .v _pg.v) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_TOP)_$(corner).lib $(VIEWS)/$(VIEW_TOP)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(VIEW_TOP)_$(mode).sdc)
 
-# The hand-off views come from release 1.2's layout. VIEW_RESULTS names the
-# results folder of another finished run. The views are then taken from it
-# as it stands, and no flow stage is considered for a rebuild.
+# VIEW_RESULTS names the results folder of another finished run, whose final
+# database is taken as it stands. Such a run is read with release 1.0's
+# platform and configuration (release 1.1 and its ECO) unless
+# VIEW_PLATFORM_DIR and VIEW_CONFIG name its own.
 ifdef VIEW_RESULTS
 VIEW_INPUTS := $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef
-VIEW_PLATFORM := $(PLATFORM_DIR)/config.mk
+VIEW_PLATFORM_DIR ?= $(PLATFORM_DIR)
+VIEW_CONFIG ?= flow/config.mk
 else
 VIEW_RESULTS := $(R12_RESULTS)
 VIEW_INPUTS := $(R12_RESULTS)/6_final.gds
-VIEW_PLATFORM := $(PLATFORM_DIR)/config.mk
+VIEW_PLATFORM_DIR ?= $(R12_PLATFORM_DIR)
+VIEW_CONFIG ?= $(R12_CONFIG)
 endif
+VIEW_RUN ?= $(VIEW_TOP) $(notdir $(VIEW_RESULTS)) results, sources $(shell git rev-parse --short HEAD)$(if \
+  $(shell git status --porcelain --untracked-files=no),+)
 
-VIEW_ENV = VIEWS_DIR=$(VIEWS) VIEWS_SOURCE=$(VIEW_SOURCE) VIEWS_WORK=$(VIEW_WORK) VIEWS_FLOW_FILES=$(VIEW_WORK)/flow_files.txt \
-  VIEWS_RUN='$(VIEW_RUN)'
+# File lists as the flow sees them with the product's configuration and
+# platform folder
+VIEW_PRINT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(VIEW_CONFIG)) PLATFORM_DIR=$(abspath $(VIEW_PLATFORM_DIR)) \
+  WORK_HOME=$(abspath $(VIEW_WORK))/flow FLOW_VARIANT=views
+
+VIEW_ENV = VIEWS_TOP=$(VIEW_TOP) VIEWS_DIR=$(VIEWS) VIEWS_SOURCE=$(VIEW_SOURCE) VIEWS_WORK=$(VIEW_WORK) \
+  VIEWS_FLOW_FILES=$(VIEW_WORK)/flow_files.txt VIEWS_RUN='$(VIEW_RUN)'
 
 # tool, script, log
 define view_session
@@ -45,31 +58,31 @@ $(VIEW_SOURCE)/6_final.odb: $(VIEW_INPUTS)
 	{ echo "run: $(VIEW_RUN)"; echo "results: $(abspath $(VIEW_RESULTS))"; \
 	  cd $(@D) && sha256sum 6_final.odb 6_final.spef 6_final.gds; } > $(@D)/origin.txt
 
-$(VIEW_WORK)/flow_files.txt: $(VIEW_SOURCE)/6_final.odb $(VIEW_PLATFORM) flow/config.mk
+$(VIEW_WORK)/flow_files.txt: $(VIEW_SOURCE)/6_final.odb $(VIEW_PLATFORM_DIR)/config.mk $(VIEW_CONFIG)
 	@mkdir -p $(@D)
-	$(ORFS) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
+	$(VIEW_PRINT) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
 	  print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-PLATFORM_TCL > $@.tmp
 	mv $@.tmp $@
 
-$(VIEWS)/rigaudon_lta.gds: $(VIEW_SOURCE)/6_final.odb
+$(VIEWS)/$(VIEW_TOP).gds: $(VIEW_SOURCE)/6_final.odb
 	cp $(VIEW_SOURCE)/6_final.gds $@
 
 # The kit has one set of extraction rules, so every corner's SPEF is the
 # flow's one extraction.
-$(VIEWS)/rigaudon_lta_%.spef: $(VIEW_SOURCE)/6_final.odb
+$(VIEWS)/$(VIEW_TOP)_%.spef: $(VIEW_SOURCE)/6_final.odb
 	cp $(VIEW_SOURCE)/6_final.spef $@
 
-$(VIEWS)/rigaudon_lta.lef $(VIEWS)/rigaudon_lta.v $(VIEWS)/rigaudon_lta_pg.v &: $(VIEW_WORK)/flow_files.txt \
+$(VIEWS)/$(VIEW_TOP).lef $(VIEWS)/$(VIEW_TOP).v $(VIEWS)/$(VIEW_TOP)_pg.v &: $(VIEW_WORK)/flow_files.txt \
   flow/views/write_views.tcl flow/views/view_files.tcl
 	VIEWS_STEP=layout $(call view_session,openroad,flow/views/write_views.tcl,$(VIEW_WORK)/layout.log)
 
-$(VIEWS)/rigaudon_lta_%.lib: $(VIEW_WORK)/flow_files.txt flow/views/write_views.tcl flow/views/view_files.tcl \
+$(VIEWS)/$(VIEW_TOP)_%.lib: $(VIEW_WORK)/flow_files.txt flow/views/write_views.tcl flow/views/view_files.tcl \
   flow/views/finish_liberty.py flow/constraints/func.sdc
 	VIEWS_STEP=model VIEWS_CORNER=$* $(call view_session,openroad,flow/views/write_views.tcl,$(VIEW_WORK)/model_$*.log)
-	python3 flow/views/finish_liberty.py --raw $(VIEW_WORK)/rigaudon_lta_$*.raw.lib --notes $(VIEW_WORK)/rigaudon_lta_$*.notes \
-	  --corner $* --run '$(VIEW_RUN)' --out $@
+	python3 flow/views/finish_liberty.py --top $(VIEW_TOP) --raw $(VIEW_WORK)/$(VIEW_TOP)_$*.raw.lib \
+	  --notes $(VIEW_WORK)/$(VIEW_TOP)_$*.notes --corner $* --run '$(VIEW_RUN)' --out $@
 
-$(VIEWS)/rigaudon_lta_%.sdc: $(VIEW_WORK)/flow_files.txt flow/views/write_views.tcl flow/views/view_files.tcl \
+$(VIEWS)/$(VIEW_TOP)_%.sdc: $(VIEW_WORK)/flow_files.txt flow/views/write_views.tcl flow/views/view_files.tcl \
   flow/constraints/%.sdc
 	VIEWS_STEP=constraints VIEWS_MODE=$* $(call view_session,openroad,flow/views/write_views.tcl,$(VIEW_WORK)/constraints_$*.log)
 
@@ -84,13 +97,13 @@ views-check: views
 	rm -rf $(VIEW_CHECKS)
 	mkdir -p $(VIEW_CHECKS)
 	-$(MAKE) --no-print-directory -k view-check-steps
-	python3 flow/views/views_report.py --views $(VIEWS)
+	python3 flow/views/views_report.py --views $(VIEWS) --top $(VIEW_TOP)
 
 view-check-steps: $(addprefix $(VIEW_CHECKS)/,$(addsuffix .txt,$(VIEW_CHECK_STEPS)))
 
 $(VIEW_CHECKS)/gds.txt: FORCE
-	klayout -b -r flow/views/check_gds.py -rd gds=$(VIEWS)/rigaudon_lta.gds -rd lef=$(VIEWS)/rigaudon_lta.lef \
-	  -rd result=$@ > $(VIEW_CHECKS)/gds.log 2>&1 || { tail -20 $(VIEW_CHECKS)/gds.log; exit 1; }
+	klayout -b -r flow/views/check_gds.py -rd top=$(VIEW_TOP) -rd gds=$(VIEWS)/$(VIEW_TOP).gds \
+	  -rd lef=$(VIEWS)/$(VIEW_TOP).lef -rd result=$@ > $(VIEW_CHECKS)/gds.log 2>&1 || { tail -20 $(VIEW_CHECKS)/gds.log; exit 1; }
 
 $(VIEW_CHECKS)/netlist.txt $(VIEW_CHECKS)/power_netlist.txt: $(VIEW_CHECKS)/%.txt: FORCE
 	VIEWS_STEP=$* VIEWS_RESULT=$@ $(call view_session,openroad,flow/views/check_views.tcl,$(VIEW_CHECKS)/$*.log)

@@ -99,11 +99,12 @@ def table(header, rows):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", required=True)
+parser.add_argument("--top", required=True)
 args = parser.parse_args()
 checks = os.path.join(args.views, "check")
 
 misses = []
-report = ["rigaudon_lta hand-off views, read back by make views-check (flow/views/views_report.py)"]
+report = [f"{args.top} hand-off views, read back by make views-check (flow/views/views_report.py)"]
 origin = os.path.join(args.views, "source", "origin.txt")
 if os.path.exists(origin):
     with open(origin) as stream:
@@ -232,7 +233,7 @@ report += table(["corner", "ports", "highest"], early_rows)
 # PORT BUDGETS
 budget_rows = []
 if "block_SS" in results and "model_SS" in results:
-    period, uncertainty, budgets = sdc_budgets(os.path.join(args.views, "rigaudon_lta_func.sdc"))
+    period, uncertainty, budgets = sdc_budgets(os.path.join(args.views, f"{args.top}_func.sdc"))
     references = {name: float(value) for name, value in results["block_SS"].get("reference", [])}
     model = port_figures(results["model_SS"])
     block = port_figures(results["block_SS"])
@@ -266,7 +267,7 @@ if "block_SS" in results and "model_SS" in results:
         if margin < 0:
             misses.append(f"budget: {port} {NAMES[kind]} {figure:.1f} ps over its limit of {limit:.1f} ps")
     report += ["", "PORT BUDGETS AT SS",
-               f"From rigaudon_lta_func.sdc: clk period {period:.0f} ps, setup uncertainty {uncertainty:.0f} ps, "
+               f"From {args.top}_func.sdc: clk period {period:.0f} ps, setup uncertainty {uncertainty:.0f} ps, "
                "port delays against",
                "the clk arrival at their reference register in the block. An input's limit is period less "
                "uncertainty,",
