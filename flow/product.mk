@@ -5,7 +5,8 @@
 #
 # $(1) target prefix, $(2) variable prefix, $(3) flow configuration,
 # $(4) design name, $(5) flow variant, $(6) threads, $(7) design JSON,
-# $(8) margin record, $(9) lane count
+# $(8) margin record, $(9) lane count, $(10) the product's own per-layer RC,
+# which replaces the kit set-up's in its platform (empty: the kit set-up's)
 define product_flow
 $(2)_CONFIG := $(3)
 $(2)_DESIGN := $(7)
@@ -44,7 +45,7 @@ $(2)_GRT_INPUTS := $$($(2)_RESULTS)/4_cts.odb $$($(2)_PLATFORM_STAMP) $$(addpref
 $(2)_ROUTE_INPUTS := $$($(2)_RESULTS)/5_1_grt.odb $$($(2)_PLATFORM_STAMP)
 $(2)_FINAL_INPUTS := $$($(2)_RESULTS)/5_route.odb $(3) $$($(2)_PLATFORM_STAMP) flow/scripts/final_timing.tcl
 
-$$(eval $$(call stamp,$$($(2)_PLATFORM_STAMP),$$(PLATFORM_INPUTS),$$(FLOW_HOME) $(1)))
+$$(eval $$(call stamp,$$($(2)_PLATFORM_STAMP),$$(PLATFORM_INPUTS) $(10),$$(FLOW_HOME) $(1)))
 $$(eval $$(call stamp,$$($(2)_STAMPS)/synth.sig,$$($(2)_SYNTH_INPUTS),$(9) $$(DONT_USE) $$(FLOW_HOME) $$(call $(2)_SETTINGS,FLOORPLAN)))
 $$(eval $$(call stamp,$$($(2)_STAMPS)/floorplan.sig,$$($(2)_FLOORPLAN_INPUTS),$(9) $$(call $(2)_SETTINGS,PLACEMENT)))
 $$(eval $$(call stamp,$$($(2)_STAMPS)/place.sig,$$($(2)_PLACE_INPUTS),$(9) $$(call $(2)_SETTINGS,CLOCK TREE)))
@@ -59,6 +60,7 @@ $(1)-platform: $$($(2)_PLATFORM_DIR)/config.mk
 
 $$($(2)_PLATFORM_DIR)/config.mk: $$($(2)_PLATFORM_STAMP)
 	python3 flow/platform/build_platform.py --out $$($(2)_PLATFORM_DIR)
+	$(if $(10),cp $(10) $$($(2)_PLATFORM_DIR)/setRC.tcl || { rm -f $$@; exit 1; })
 
 $(1)-synth: $$($(2)_RESULTS)/1_synth.odb
 

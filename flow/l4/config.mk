@@ -16,3 +16,9 @@ export VERILOG_TOP_PARAMS =
 
 # STAGE MARGINS
 export STAGE_MARGIN_FILE = $(L4_DIR)/stage_margins.toml
+
+# POWER GRID
+# Release 1.2's grid with a second set of M7, M8 and M9 straps, because the
+# narrower die takes two bump columns per rail where the five-lane die takes
+# three (specification, section "Four-lane derivative").
+export PDN_TCL = $(L4_DIR)/power_grid.tcl
