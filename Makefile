@@ -135,14 +135,23 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sig
 # the products' rows of runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-r12 signoff-l4 r12-signoff-steps l4-signoff-steps
+# The two products run as two make processes, not under -j, because a
+# flow stage's sub-make would take jobs from a shared job server and run the
+# steps of one stage side by side. Each writes its log under build/.
 signoff:
-	$(MAKE) --no-print-directory -j 2 r12-final l4-final
-	$(MAKE) --no-print-directory -j 2 --output-sync=target r12-signoff-steps l4-signoff-steps
+	@mkdir -p $(BUILD)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-r12 > $(BUILD)/signoff_r12.log 2>&1 & r12=$$!; \
+	$(MAKE) --no-print-directory signoff-l4 > $(BUILD)/signoff_l4.log 2>&1 & l4=$$!; \
+	wait $$r12 || status=1; \
+	wait $$l4 || status=1; \
+	tail -n 40 $(BUILD)/signoff_r12.log $(BUILD)/signoff_l4.log; \
+	exit $$status
 
 signoff-r12: r12-final
 	$(MAKE) --no-print-directory r12-signoff-steps
 
-signoff-l4: l4-final
+signoff-l4: l4-eco
 	$(MAKE) --no-print-directory l4-signoff-steps
 
 r12-signoff-steps: platform
@@ -161,7 +170,7 @@ l4-signoff-steps:
 	signoff run signoff/rigaudon_lta_l4.toml -j $(L4_THREADS) --out $(L4_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory l4-check || status=1; \
 	checks/run_all.sh --top $(L4_TOP) --design $(L4_DESIGN) --config $(L4_CONFIG) --results $(L4_RESULTS) \
-	  --platform $(L4_PLATFORM_DIR) --margins $(L4_MARGINS) --work $(L4_CHECKS) || status=1; \
+	  --layout-results $(L4_LAYOUT) --platform $(L4_PLATFORM_DIR) --margins $(L4_MARGINS) --work $(L4_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory l4-views-check || status=1; \
 	$(MAKE) --no-print-directory l4-image || status=1; \
 	$(MAKE) --no-print-directory l4-survey || status=1; \
@@ -182,9 +191,9 @@ signoff-1.1: final eco
 checks: r12-final
 	FLOW_VARIANT=r12 checks/run_all.sh
 
-l4-checks: l4-final
+l4-checks: l4-eco
 	checks/run_all.sh --top $(L4_TOP) --design $(L4_DESIGN) --config $(L4_CONFIG) --results $(L4_RESULTS) \
-	  --platform $(L4_PLATFORM_DIR) --margins $(L4_MARGINS) --work $(L4_CHECKS)
+	  --layout-results $(L4_LAYOUT) --platform $(L4_PLATFORM_DIR) --margins $(L4_MARGINS) --work $(L4_CHECKS)
 
 # CHECKS
 floorplan-check: place

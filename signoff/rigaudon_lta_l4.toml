@@ -1,11 +1,11 @@
 include = ["signoff/rigaudon_lta_l4.limits.toml", "signoff/rigaudon_lta_l4.design.toml"]
 
 # The four-lane derivative, built by the release 1.2 flow into its own
-# results folder.
+# results folder, with the hold cells of its post-route ECO.
 [files]
 synth = "build/flow/results/asap7/rigaudon_lta_l4/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rigaudon_lta_l4/base/6_final.odb"
-gds = "build/flow/results/asap7/rigaudon_lta_l4/base/6_final.gds"
+odb = "build/flow/results/asap7/rigaudon_lta_l4/eco/6_final.odb"
+gds = "build/flow/results/asap7/rigaudon_lta_l4/eco/6_final.gds"
 
 # GOALS
 # Release 1.2's setup goal in func at SS
