@@ -311,9 +311,10 @@ the derivative's instance. Names inside the block carry the prefix ``u_core.`` o
 instance.
 
 The power feed follows the same bump array (40 um lattice per rail, VSS offset by half a pitch, 16 um
-pads, centred on the die). On this die it gives 8 VDD and 8 VSS bumps, and the ``[power]`` table of the
-derivative's sign-off configuration holds 24 feed points per rail, made by ``flow/power/feed_points.py``
-from its own floorplan.
+pads, centred on the die). On this die it gives 8 VDD and 8 VSS bumps. The derivative's mesh has a second
+set of M7, M8 and M9 straps halfway between release 1.2's (M8 and M9 straps 8.1 um apart per rail), and
+the ``[power]`` table of its sign-off configuration holds 48 feed points per rail, made by
+``flow/power/feed_points.py`` from its own floorplan.
 
 At its boundary the derivative differs from the five-lane block in these points.
 

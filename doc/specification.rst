@@ -799,17 +799,54 @@ come from the floorplan script's report of the derivative's first floorplan.
    * - arrangement
      - two rows (lanes 0 and 1 north at y = 95.712 um, lanes 2 and 3 south at y = 2.160 um)
 
+Power grid
+~~~~~~~~~~
+
+The derivative's die is 95.1 um wide, so the bump array of "Power feed", centred on the die, lands two
+bump columns of each rail on the M9 straps where the five-lane die takes three. The west VDD column
+falls 2.4 um outside the die, and the lane 0 banks are then fed from 30 um away. With release 1.2's grid
+the first run read 6.1% of static drop on VDD and 5.7% on VSS, and still 3.1% and 3.5% with the array
+moved to give three columns per rail, so the grid is short as well as the feed.
+
+The derivative's grid is therefore release 1.2's grid with a second set of M7, M8 and M9 straps halfway
+between the first (``flow/l4/power_grid.tcl``), which halves the spreading resistance above M6. M7
+carries under 1% of the signal wiring, and M8 and M9 carry power only, so the extra straps cost no
+routing. The feed points are made from this grid by ``flow/power/feed_points.py``: 8 VDD and 8 VSS
+bumps, with 48 feed points per rail.
+
+Per-layer RC and margins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The per-layer RC of release 1.2 was fitted on a five-lane run. On the derivative's first run the M5
+estimate read 10.5% high, because its M5 nets include the long runs between the north and south rows of
+lane blocks. The derivative's own values are fitted on that run by ``flow/rc/fit_layer_rc.py`` into
+``flow/l4/layer_rc.tcl``, which replaces the kit set-up's file in the derivative's platform. The margin
+record ``flow/l4/stage_margins.toml`` states the means and spreads measured on the same run.
+
+Post-route hold ECO
+~~~~~~~~~~~~~~~~~~~
+
+The flow repairs port hold at global route, one mode and corner per session, to 2 ps plus the 9 ps
+margin. Over the 401 port paths of the first run the estimate read 2 ps more hold than extraction on
+average, with a spread of 4 to 7 ps, but two long port nets read 23 and 28 ps more. ``make l4-eco``
+therefore times every port path on the routed database with extracted parasitics at SS and FF in both
+modes, and adds a hold cell at the load of each path under 2.5 ps, with the boundary ECO's plan, edit,
+route and finish scripts. The ECO router holds every other wire and does not see a corner-spacing
+conflict between a new wire and a held one, so the result is checked around the touched nets
+(``flow/l4/eco_conflicts.tcl``), and a held net in conflict is rerouted with them in a further round.
+A plan with no edit leaves the flow's database as it is. Sign-off, the checks and the views read the
+ECO's results.
+
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
 
 - ``make l4-synth`` to ``make l4-final`` run release 1.2's flow with the derivative's design name, top
   and lane count. The derivative has its own results folder
   (``build/flow/results/asap7/rigaudon_lta_l4/base/``), platform folder (``build/platform_l4/asap7``)
-  and margin record (``flow/l4/stage_margins.toml``). The margin record holds release 1.2's margins until
-  the derivative's own are measured.
+  margin record (``flow/l4/stage_margins.toml``) and per-layer RC (``flow/l4/layer_rc.tcl``), and
+  ``make l4-eco`` writes the ECO's results beside the flow's (``.../rigaudon_lta_l4/eco/``).
 - ``flow/power/feed_points.py`` generates the power feed points from the die and M9 straps of the
-  derivative's own floorplan, on the bump array of "Power feed". The die takes 8 VDD and 8 VSS bumps at
-  40 um pitch per rail, with 24 feed points per rail.
+  derivative's own floorplan, on the bump array of "Power feed".
 - ``signoff/rigaudon_lta_l4.toml`` includes the locked ``signoff/rigaudon_lta_l4.limits.toml``, which holds
   the five-lane block's limits less its outline goal, and a design file of its own. That file names the
   derivative's design JSON, the crossing targets under ``u_core.``, the constant output
@@ -818,4 +855,4 @@ Build and sign-off
   counts its hold buffers by class, as ``make r12-check`` does for release 1.2. ``make l4-views`` and
   ``make l4-views-check`` write its views and read them back.
 
-The derivative's timing, power and IR drop will be recorded in the runs record "Four-lane derivative".
+The derivative's timing, power and IR drop are in the runs record "Four-lane derivative".
