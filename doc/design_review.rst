@@ -263,7 +263,8 @@ test that covers it.
        or platform for 1.2 would change the base build, and the boundary ECO would no longer apply to it.
      - Release 1.2 has its own configuration, hooks, margin file and platform folder in ``flow/r12``.
        Release 1.1's inputs stay as released, and a CI step fails when one differs.
-     - CI step ``base_inputs``; ``make signoff-1.1`` builds release 1.1 with its ECO
+     - CI step ``release_inputs`` (``base_inputs`` up to release 1.2); ``make signoff-1.1`` builds release
+       1.1 with its ECO
      - passes: the CI step on every landing of this release; ``make signoff-1.1`` in a clean checkout of 106b54e gave SIGNOFF PASS for release 1.0 (29 checks) and its ECO (30 checks), ``make eco-check`` and the own checks 9 of 9, and ``make views-check`` on release 1.1's views
 
 Four-lane derivative plan
@@ -274,7 +275,7 @@ project at release 1.2, and the plan was changed to fix each finding. The check 
 floorplan rule at four lanes (a core of about 91 x 127 um rejects the stack and takes two rows), the 162
 west pins, the hook scripts' name patterns under a wrapper top and the workload's count at four products
 per cycle, and found no fault there. No requirement was eased. Each finding below names the run or test
-that covers it. Until their results are in, the entries stay open.
+that covers it. The results are from the release run of release 1.3 (runs record "Four-lane derivative").
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +298,7 @@ that covers it. Until their results are in, the entries stay open.
        on release 1.2's configuration, which shows that the five-lane runs are unchanged.
      - CI steps ``r12_signoff_function`` (``signoff/rigaudon_lta_r12.toml``) and ``l4_signoff_function``
        (``signoff/rigaudon_lta_l4.toml``), each with lock, design, bench, mutants and coverage
-     - open (runs record "Four-lane derivative")
+     - passed: both CI steps in a dry run of 2422be3, and both sign-off runs of the release run (four lanes 30 of 30 and 20 of 20 mutants, five-lane figures unchanged)
    * - D2
      - high
      - The release-input step failed on any file added under ``rtl/``, ``flow/scripts``, ``flow/synth``
@@ -308,7 +309,7 @@ that covers it. Until their results are in, the entries stay open.
        changed file still fails, and the step is seen to fail once on a changed file.
      - CI step ``release_inputs`` (``tests/release_inputs.py``) on every landing, and its failing case
        recorded once
-     - open (runs record "Four-lane derivative")
+     - passed: the step fails on a changed release file and passes with unrelated files added (runs record "Four-lane derivative")
    * - D3
      - medium
      - The start-up and scan-flush benches instantiate ``rigaudon_lta``, the GDS read-back expects that top
@@ -318,7 +319,7 @@ that covers it. Until their results are in, the entries stay open.
        views folder, with the LEF macro and the Liberty cell named after its top.
      - own checks and ``make l4-views-check`` on the derivative's database; the same scripts on release
        1.2's database, with its results unchanged
-     - open (runs record "Four-lane derivative")
+     - passed: 9 of 9 and views-check on the derivative's release run, and release 1.2's database with its results unchanged
    * - D4
      - high
      - Every sign-off design entry sits in ``signoff/rigaudon_lta.design.toml``, which names the
@@ -329,7 +330,7 @@ that covers it. Until their results are in, the entries stay open.
        ``u_core.``, ``rec_tdata[89]`` on the constant-output list with its reason, and feed points from its
        own layout.
      - ``signoff run signoff/rigaudon_lta_l4.toml`` (crossings, structure, ir)
-     - open (runs record "Four-lane derivative")
+     - passed: SIGNOFF PASS on the derivative's release run
    * - D5
      - medium
      - ``checks/run_all.sh`` fixes the results folder to ``rigaudon_lta/$VARIANT`` and gives a database,
@@ -338,7 +339,7 @@ that covers it. Until their results are in, the entries stay open.
      - The results folder, platform and margin file are passed per product, and each check fails when the
        database that it reads is not the run under test.
      - own checks on the derivative's run, and once on a mismatched database, where they must fail
-     - open (runs record "Four-lane derivative")
+     - passed: 9 of 9 on the derivative's release run, 0 of 9 on release 1.2's database given as the derivative's
    * - D6
      - medium
      - The derivative's outline has no goal in its locked limits, although the outline joins the limits at
@@ -346,7 +347,7 @@ that covers it. Until their results are in, the entries stay open.
      - Its sign-off configuration carries the goal ``die_area_um2`` at most 12,516 um\ :sup:`2`, derived in
        the specification from its first synthesis, until the outline joins the locked limits.
      - ``goals`` in the derivative's sign-off
-     - open (runs record "Four-lane derivative")
+     - passed: goals 5 of 5, die 12,516 um\ :sup:`2`
 
 Control mutant of the bank read enable
 --------------------------------------

@@ -331,5 +331,7 @@ die                                 101.364 x 140.310 um                95.12 x 
 bumps per rail, VDD and VSS         12 and 8                            8 and 8
 ==================================  ==================================  ==================================
 
-The derivative's timing, power and IR drop are not given here. They will be recorded in the runs record
-"Four-lane derivative".
+In the release run of release 1.3 (runs record "Four-lane derivative") the derivative signed off at
++39.1 ps of setup at SS and +5.6 ps of hold at FF, with 79.9 mW at TT (66.7 mW of it in the banks, an
+estimate) and 2.12% of static drop on VDD and 1.82% on VSS inside the block. Its timing model was within
+tolerance of the block on every arc at SS, TT and FF.

@@ -110,3 +110,108 @@ routed three nets with no marker left:
    eco conflicts: 1 markers with a touched net, 1 held nets to reroute: net1720
    eco: round 1, 3 nets routed, 0 violations
    eco conflicts: 0 markers with a touched net, 0 held nets to reroute:
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of 1ba6b14 with an empty ``build/``, from
+13:01 to 14:53 on this machine. It built release 1.2 on 8 threads and the derivative on 6, side by side,
+and then signed both off side by side. Its exit status was 2 only because of release 1.2's known
+hold-buffer miss in ``make r12-check``.
+
+Release 1.2 came out as released: its ``6_final.def`` is byte for byte the one of the release build
+(SHA-256 3b19d9ef...), and its sign-off figures are those of its rows in ``runs/signoff.csv``, which the
+run left unchanged. A rebuild of release 1.2 alone from 2422be3, the first commit with the product
+template and the margin-record variable, had given the same DEF.
+
+The derivative's ECO stage found no port path to mend:
+
+.. code-block:: text
+
+   l4-eco: the plan holds no edit, so the flow's routed database is taken over unchanged
+
+.. code-block:: text
+
+   SIGNOFF PASS rigaudon_lta_l4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rigaudon_lta-r12: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   port_hold: PASS every port path has at least 2 ps of hold (worst 6.78 ps), every pin net within 3.4 fF, block slacks within 1 ps of sign-off
+   checks: 9 of 9 passed (rigaudon_lta_l4, layout .../rigaudon_lta_l4/eco/6_final.odb)
+   views-check: PASS
+
+=========================================  =========================  ===========================
+figure (sign-off unless named)             ``l4_run1``                ``l4_release``
+=========================================  =========================  ===========================
+setup, func, SS / TT / FF                  +31.8 / +122.2 / +165.7    +39.1 / +152.8 / +190.8
+setup, shift, SS                           +425.4 ps                  +431.9 ps
+hold, func, SS / TT / FF                   -2.0 / +3.2 / +3.2         +19.5 / +13.7 / +5.6
+hold, shift, SS / TT / FF                  -2.2 / +2.7 / +2.9         +18.7 / +13.7 / +5.6
+static IR drop, VDD / VSS                  6.08 / 5.70%               2.12 / 1.82%
+port registers from the mean, SS           41.8 ps                    45.9 ps
+port hold, worst (``make l4-check``)       -2.23 ps                   +6.78 ps (``scan_in[2]``, FF)
+largest pin net                            2.02 fF                    1.96 fF (``csr_wdata[5]``)
+RC correlation, signed mean M2 to M6       -7.2% to +10.5%            -2.2% to +2.1%
+stage margins (place, tree, grt)           +16.0, +24.8, -35.6        +3.5, -14.9, -41.6 ps
+cell area                                  4,969.1 um2                4,958.4 um2
+placed cells                               not recorded               32,610
+block power at TT                          79.8 mW                    79.9 mW
+leakage at TT                              1.079 mW                   1.078 mW
+clock-pin slew at TT                       35.7 ps                    37.5 ps
+=========================================  =========================  ===========================
+
+The margin record's basis for the clock tree (34.8 ps measured on ``l4_run1``) did not repeat: with
+the refitted RC the tree stage read 20.1 ps optimistic on the release run (10.6 ps standard deviation),
+so the 35 ps margin is 14.9 ps pessimistic there. It changes no repair, as the tree stage's recovery
+floor is 63 ps.
+
+Hold buffers by class (``flow/reports/hold_buffer_classes.tcl``), and the logic power split at TT
+(``make l4-survey``, ``make survey``), on the two products of the release run:
+
+====================================  =====================  =====================
+class                                 ``rigaudon_lta_l4``    ``rigaudon_lta``
+====================================  =====================  =====================
+scan hold buffers                     158                    157
+macro hold buffers                    160                    17
+port hold buffers                     319                    595
+functional hold buffers               1,961                  1,302
+all hold buffers                      2,598, 189.5 um2       2,071, 150.9 um2
+clock tree, mW                        4.573                  5.325
+clock gates, mW                       0.096                  0.110
+register clock pins, mW               3.589                  4.403
+registers less clock pins, mW         2.002                  2.442
+combinational logic, mW               2.250                  2.791
+hold buffers, mW                      0.510                  0.385
+port buffers, mW                      0.114                  0.090
+logic, mW                             13.134                 15.548
+banks, mW                             46.732                 58.437
+====================================  =====================  =====================
+
+The derivative has no hold-buffer goal. Its macro class is larger than release 1.2's (160 against 17),
+and its port class smaller (319 against 595, with 162 west pins against 207).
+
+Not run in this record: the gated-transfer skew study of release 1.2 on the derivative, and
+``make signoff-1.1``, whose inputs the release-input check holds to release 1.1.
+
+Checks that take the product
+----------------------------
+
+- Release inputs. ``tests/release_inputs.py`` replaced the release 1.1 input list, which failed on the
+  added ``rtl/rigaudon_lta_l4.sv`` (``base_inputs: FAIL 59 files against 58 of release 1.1``). In a
+  scratch clone the new step passed with unrelated files added, and failed on a line appended to
+  ``rtl/lta_lane.sv`` (``changed: rtl/lta_lane.sv`` in both releases, ``release_inputs: FAIL, 2 of 94
+  files differ``), on an edited ``flow/r12/scripts/recover_power.tcl``, on an edited
+  ``flow/rc/stage_margins.toml`` and on a removed ``eco/plan.py``. Release 1.2's part is taken at
+  8e00d17, whose only change to a release 1.2 input is the optional margin-record variable of
+  ``flow/r12/scripts/stage_margin.tcl``.
+- Own checks. ``checks/run_all.sh --preset r12`` on release 1.2's released database gave 9 of 9 with
+  every log equal to its release run's, paths and the new top and lane notes aside. The derivative's
+  call on the same folders gave 0 of 9, each check naming the mismatch (for example ``6_final.odb holds
+  top rigaudon_lta, not rigaudon_lta_l4: it is not a database of the run under test``). Stages from
+  another results folder with the same top, a stage newer than the layout and a netlist with another
+  lane count each failed once as well.
+- Views. ``make views-check`` on release 1.2's released database, with the views scripts that take the
+  top's name, gave PASS and read-back files equal to the released ones.
+- Testbench. With the lane count and top from bench defines, the ten five-lane runs printed the same
+  output as before, and the five-lane sign-off function checks gave the recorded figures (5,000 and
+  1,000 per 1,000 cycles, 30 of 30 and 20 of 20 mutants). At four lanes one control mutant survived (the
+  skid valid bit of lane 0 loaded in every cycle). The held swaps of ``test=counters`` now drive each
+  lane's valid inverted through the hold, and that mutant fails the run.

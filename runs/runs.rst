@@ -1,7 +1,8 @@
 Flow runs
 =========
 
-Every judged run of the block's flow at five lanes (the first row at four), at 943 ps. Setup is at the
+Every judged run of the block's flow at five lanes (the first row at four) and of the four-lane
+derivative (the ``l4_`` rows), at 943 ps. Setup is at the
 slow corner, hold at the fast one, both with the flow's own SDC (``scan_en`` free), on placement or
 global-route parasitics, or on the extracted SPEF with one read per corner after routing. Hold with ideal
 clocks is given for information only. DRC is the router's count, and area is the flow's design area with
@@ -52,6 +53,14 @@ r12_final                placement   +98.5     0         not run    not run   no
 r12_final                CTS         +62.8     0         -25.5      not run   not run   7,975 (60%)
 r12_final                global rt   +40.6     0         not run    0         not run   8,174 (62%)
 r12_final                GDS         +38.0     0         +4.7       0         0         8,223 (62%)
+l4_run1                  placement   +99.8     0         not run    not run   not run   6,802 (59%)
+l4_run1                  CTS         +62.5     0         -46.5      not run   not run   7,008 (61%)
+l4_run1                  global rt   +40.7     0         not run    0         not run   7,249 (63%)
+l4_run1                  GDS         +31.8     0         +3.3       0         0         7,299 (63%)
+l4_release               placement   +104.2    0         not run    not run   not run   6,802 (59%)
+l4_release               CTS         +62.9     0         -48.3      not run   not run   7,009 (61%)
+l4_release               global rt   +40.9     0         not run    0         not run   7,261 (63%)
+l4_release               GDS         +39.1     0         +5.6       0         0         7,288 (63%)
 =======================  ==========  ========  ========  =========  ========  ========  =============
 
 The second clock tree run was stopped during repair, and its figures are the repair's last line. Sign-off
@@ -85,3 +94,12 @@ repairs hold only at global route, and is the build of release 1.2; sign-off gav
 (FF). Their CTS rows give the tree stage's last report, after its repair and recovery; the hold repair of
 ``r12_final`` runs at global route, so its tree stage reads -25.5 ps of hold before that repair. Their
 global-route rows are the flow's report before the hold step that follows global routing.
+
+The four-lane derivative's runs (runs record "Four-lane derivative") build ``rigaudon_lta_l4`` with
+``flow/l4`` on 6 threads; their area includes the eight banks (2,247 um2). ``l4_run1`` (sources a7c699a)
+has release 1.2's grid, per-layer RC and margins; sign-off failed it on IR drop, on 2 ps of port hold at
+SS and on the record, and its own checks on the RC correlation of M5. ``l4_release`` is the derivative's
+half of ``make signoff`` from a clean checkout of 1ba6b14, with its own grid, per-layer RC and margins;
+its ECO stage found no port path to mend, and sign-off passed it (+39.1 ps of setup, +5.6 ps of hold at
+FF). The same run rebuilt release 1.2 with the released ``6_final.def``. The global-route rows give the
+stage's setup after its repair, and the CTS rows the tree stage's hold before the global-route repair.

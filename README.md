@@ -1,97 +1,104 @@
 # Rigaudon-LTA
 
 Rigaudon-LTA is the double-buffered long-term integrator at the end of one X-engine slice of an FX
-radio correlator. Each of its five lanes adds one complex cross-product per cycle into a cell of its
-integrating SRAM bank, with in-flight sums forwarded. At every change of the integration tag the block
-swaps banks without a stall, and drains the finished bank through one shared normalizer (exact division
-by the count, FP32 round to nearest even) as 128-bit records on AXI4-Stream. Registers and counters sit
-behind a 32-bit AXI4-Lite port on a divide-by-two register clock made inside the block. It is built on
-ASAP7 with OpenROAD-flow-scripts for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
+radio correlator. Each lane adds one complex cross-product per cycle into a cell of its integrating SRAM
+bank, with in-flight sums forwarded. At every change of the integration tag the block swaps banks without
+a stall, and drains the finished bank through one shared normalizer (exact division by the count, FP32
+round to nearest even) as 128-bit records on AXI4-Stream. Registers and counters sit behind a 32-bit
+AXI4-Lite port on a divide-by-two register clock made inside the block. It is built on ASAP7 with
+OpenROAD-flow-scripts for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, in two products from one RTL:
+`rigaudon_lta` at five lanes and ten banks, and the four-lane derivative `rigaudon_lta_l4` with eight
+banks, the lane count that the requirements plan.
 
-![routed layout](runs/layout.png)
+<img src="runs/layout_l4.png" alt="routed layout of rigaudon_lta_l4" width="45%"> <img src="runs/layout.png" alt="routed layout of rigaudon_lta" width="45%">
 
-The picture is release 1.2's routed layout, with the M8 and M9 mesh hidden.
+The pictures are the routed layouts of the derivative (left, 95.1 x 131.6 um) and of release 1.2
+(right, 101.4 x 140.3 um), with the M8 and M9 mesh hidden.
 
-This is **release 1.2**: the release 1.1 RTL built again by its own flow (`flow/r12`), which groups the
-clock gates in the tree and drops its dummy loads, recovers power in the tree and global-route stages
-ahead of the last repair, repairs hold once at global route, repairs port and clock-crossing hold one
-corner per session, and places and holds the port buffers beside their pins. `make signoff` from a clean
-checkout of commit cdeaff5 builds it and gives **SIGNOFF PASS** for `signoff/rigaudon_lta_r12.toml` (name
-`rigaudon_lta-r12`, 28 checks, its goals 9 of 9); the own checks give 9 of 9. Two of the project's own
-targets are missed and stand in `signoff/pending` (hold buffers, and the gated transfers with more than
-5 ps of skew), so release 1.2 is **not signed off** on them. See Status. `signoff run
-signoff/rigaudon_lta_r12.toml --release` at the release commit (0851b16, message "Release 1.2") gives
-SIGNOFF PASS (29 checks, record 18 of 18) on that run's build. Release 1.2 was first released at efccaae from a build that missed two more targets
-(pin nets and the tree's stage margin); the tag `release-1.2` now names the rebuilt release. Release 1.1
-stays buildable with `make signoff-1.1`, which passed again in a clean checkout of 106b54e, and CI fails if
-any of its inputs differs from its release.
+This is **release 1.3**. It adds the four-lane derivative, a wrapper of the frozen RTL at
+`NUM_LANES` = 4, built by release 1.2's flow into its own outline with its own grid, per-layer RC,
+margin record and a post-route hold ECO stage (`flow/l4`), and it keeps release 1.2 as released.
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 1ba6b14 with an empty `build/` built
+both products side by side (1 h 52 min) and gave **SIGNOFF PASS** for `signoff/rigaudon_lta_l4.toml`
+(28 checks, goals 5 of 5) and for `signoff/rigaudon_lta_r12.toml` (28 checks, goals 9 of 9). The own
+checks give 9 of 9 on each. Release 1.2 rebuilt in that run has the released routed layout (the same
+`6_final.def`, byte for byte) and the same figures. One of the
+derivative's own targets is missed (port registers from the mean, 45.9 ps against 40 ps at SS) and the
+two release 1.2 targets stay missed, all in `signoff/pending`, so neither product is signed off on
+them. See Status. Release 1.1 stays buildable with `make signoff-1.1`, and CI fails if a file that the
+release 1.1 or 1.2 build reads differs from its release.
 
 ## Targets and results
 
-Release 1.2 figures are from the run of `make signoff` from a clean checkout of cdeaff5 (runs record
-"Power and area recovery"), release 1.1 figures from the ECO's sign-off in the clean run of cfc3295 (runs
-record "Boundary ECO").
+The figures are from the release run of `make signoff` from a clean checkout of 1ba6b14 (runs record
+"Four-lane derivative"). Release 1.2's are the same as in its own release run (runs record "Power and area
+recovery"). Release 1.1's figures stay in the runs record "Boundary ECO".
 
-| target | limit | release 1.2 | release 1.1 | from |
+| target | limit | `rigaudon_lta_l4` (1.3) | `rigaudon_lta` (1.2) | from |
 |---|---|---|---|---|
-| setup at SS, 943 ps | slack >= 0; goal +21.9 ps | +38.0 ps | +29.9 ps | sign-off `slack`, `goals` |
-| hold, every corner and mode | slack >= 0 | +7.0 ps (FF), +16.5 ps at SS | +2.7 ps (`shift`, FF) | sign-off `slack` |
-| hold of every port path, SS and FF, both modes | 2 ps | +8.39 ps (`prod_weight[5]`, `shift`, FF) | +2.75 ps | `make r12-check`, `make eco-check` |
-| pin net of every signal port | 3.4 fF | 2.26 fF (`csr_wdata[27]`) | 2.59 fF | `make r12-check`, `make eco-check` |
-| hold buffers | goal 1,919 and 140 um2 | **2,071, 150.9 um2** | 3,838, 279.8 um2 | `checks/hold_buffers.py` |
-| cell area | goal below 5,408.5 um2 | 5,313.3 um2 | 5,408.5 um2 | sign-off `goals` |
-| logic power at TT (less the banks) | goal 15.59 mW | 15.55 mW (-5.3%) | 16.41 mW | sign-off `goals` |
-| block power at TT | goal 99.03 mW; estimate | 98.98 mW, 83.4 mW of it in the banks | 99.85 mW | sign-off `power`, `goals` |
-| leakage at TT | goal below 1.356 mW | 1.339 mW | 1.356 mW | sign-off `goals` |
-| SLVT share | goal 5.6% of instances | 0.16% | 5.6% | `checks/vt_mix.py` |
-| gated transfers of 1.1's hold buffers over 5 ps at FF | goal none | **188 of 1,249** | 716 | `flow/r12/scripts/gate_skew.tcl` |
-| timing model against the block | 2 ps, or 3% pessimistic | every arc within at SS, TT and FF (worst hold -0.85 ps) | every arc within | `make views-check` |
-| scan shift at 10 ns | slack >= 0 | setup +437.5 ps | +444.9 ps | sign-off `slack` |
-| static IR drop | 3% per rail | 2.53% | 2.54% | sign-off `ir`, bumps on a 40 um pitch |
+| setup at SS, 943 ps | slack >= 0; goal +21.9 ps | +39.1 ps | +38.0 ps | sign-off `slack`, `goals` |
+| hold, every corner and mode | slack >= 0 | +5.6 ps (FF), +18.7 ps at SS | +7.0 ps (FF), +16.5 ps at SS | sign-off `slack` |
+| hold of every port path, SS and FF, both modes, no ECO | 2 ps | +6.78 ps (`scan_in[2]`, FF); the ECO stage found no edit | +8.39 ps (`prod_weight[5]`, `shift`, FF) | `make l4-check`, `make r12-check` |
+| pin net of every signal port | 3.4 fF | 1.96 fF (`csr_wdata[5]`) | 2.26 fF (`csr_wdata[27]`) | `make l4-check`, `make r12-check` |
+| hold buffers | 1.2: goal 1,919 and 140 um2 | 2,598, 189.5 um2 (no goal) | **2,071, 150.9 um2** | `checks/hold_buffers.py`, `flow/reports/hold_buffer_classes.tcl` |
+| cell area | 1.2: goal below 5,408.5 um2 | 4,958.4 um2 | 5,313.3 um2 | sign-off `goals` |
+| block power at TT | estimate | 79.9 mW, 66.7 mW of it in the banks | 98.98 mW, 83.4 mW in the banks | sign-off `power` |
+| logic power at TT (less the banks) | 1.2: goal 15.59 mW | 13.13 mW | 15.55 mW | sign-off `power` |
+| leakage at TT | 1.2: goal below 1.356 mW | 1.078 mW | 1.339 mW | sign-off `power` |
+| SLVT share | 32% of instances; 1.2: goal 5.6% | 0.14% | 0.16% | `checks/vt_mix.py` |
+| gated transfers of 1.1's hold buffers over 5 ps at FF | 1.2: goal none | not measured | **188 of 1,249** | `flow/r12/scripts/gate_skew.tcl` |
+| timing model against the block | 2 ps, or 3% pessimistic | every arc within at SS, TT and FF (worst hold -0.86 ps, `csr_rready`); product-input budget margin +141.3 ps at SS | every arc within (worst hold -0.85 ps) | `make l4-views-check`, `make views-check` |
+| scan shift at 10 ns | slack >= 0 | setup +431.9 ps | +437.5 ps | sign-off `slack` |
+| static IR drop, each bank 2.5 mW | 3% per rail | 2.12% VDD, 1.82% VSS | 2.53% | sign-off `ir`, bumps on a 40 um pitch |
 | DRC, LVS, routing | no marker | 0 beyond the stock rules, LVS clean, routing clean | same | sign-off `drc`, `lvs`, `routing` |
-| clock-pin slew at TT | 60 ps | 35.9 ps | 35.3 ps | sign-off `clocks` |
-| port registers from the mean | 47.2 ps; goal 40 ps | 34.6 ps at SS | 44.4 ps | sign-off `clocks` |
-| products per 1,000 cycles | at least 4,000 | 5,000 | 5,000 | bench `test=workload` |
+| clock-pin slew at TT | 60 ps | 37.5 ps | 35.9 ps | sign-off `clocks` |
+| port registers from the mean | 47.2 ps; goal 40 ps | **45.9 ps at SS** (`u_control.skid_tag`) | 34.6 ps at SS | sign-off `clocks` |
+| products per 1,000 cycles | at least 4,000 | 4,000 | 5,000 | bench `test=workload` |
 | records per 1,000 cycles | at least 1,000 | 1,000 | 1,000 | bench `test=workload` |
 | coverage | 90% lines and branches | 99.6% lines, 99.4% branches | same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | same | sign-off `mutants` |
-| die area | at most 14,250 um2 | 14,222 um2 (101.4 x 140.3 um) | same | sign-off `goals` |
-| starting utilization | 54% | 54.1% (62.1% routed) | 54.1% (62.8% routed) | `checks/utilization.py` |
-| RC correlation, M2 to M7 | 10% mean error | -2.2% to +2.7% signed mean on M2 to M6 (M7 under 50 nets) | -5.0% to +6.2% | `checks/rc_correlation.py` |
-| stage margins | 25 ps mean optimism | placement +5.5, tree +11.2, global route -39.5 ps | +15.4, -0.2, -4.2 ps | `checks/stage_margins.py` |
+| die area | 1.3: goal at most 12,516 um2; 1.2: at most 14,250 um2 | 12,516 um2 (95.1 x 131.6 um) | 14,222 um2 (101.4 x 140.3 um) | sign-off `goals` |
+| starting utilization | 54% | 54.2% (62.9% routed) | 54.1% (62.1% routed) | `checks/utilization.py` |
+| RC correlation, M2 to M7 | 10% mean error | -2.2% to +2.1% signed mean on M2 to M6 (M7 under 50 nets), after the refit on its first run | -2.2% to +2.7% signed mean on M2 to M6 | `checks/rc_correlation.py` |
+| stage margins | 25 ps mean optimism | placement +3.5, tree -14.9, global route -41.6 ps | placement +5.5, tree +11.2, global route -39.5 ps | `checks/stage_margins.py` |
 | sum written after acceptance | at most 6 cycles | 5 cycles, proved on the lane | same | `formal/lta_lane` |
 
 ## Status
 
 Closed: the specification and reference model, the RTL at five lanes (one change since the freeze, the
-forward select per field), the lane proof, the testbench with coverage and mutants, synthesis with clock
-gating, the floorplan by rule, scan stitched by clock gate, the clock tree, routing, GDS, every check of
-the sign-off command on release 1.2, the survey of release 1.1, the power and area goals of release 1.2
-(cell area, logic and block power, leakage, SLVT share, setup), port hold of every port path, the pin-net
-bound with no ECO, the stage margins with recovery in two stages, the own checks 9 of 9, and the hand-off
-views from release 1.2's database.
+forward select per field) and the four-lane wrapper, the lane proof, the testbench with coverage and
+mutants at four and five lanes, synthesis with clock gating, the floorplan by rule at both lane counts,
+scan stitched by clock gate, the clock tree, routing, GDS, every check of the sign-off command on both
+products, the power and area goals of release 1.2, port hold of every port path and the pin-net bound on
+both products with no ECO edit, the stage margins, the own checks 9 of 9 on the derivative and 9 of
+9 on release 1.2, and the hand-off views of both products.
 
 Open, and known weaknesses:
 
-- Hold buffers (pending): 2,071 and 150.9 um2 against the goal of 1,919 and 140 um2, after four attempts
-  (tree settings and a 9 ps margin, port and crossing hold one corner per session, gate cloning and branch
-  delays, hold repaired at global route only). About 480 sit on the 206 product inputs, which need about
-  20 ps each at FF under the SDC's 8 ps hold uncertainty, and much of the functional remainder is
-  launched by the `csr_clk` branch or the product input gate, which the plan leaves out of balancing.
-- Gated transfers (pending): 188 of the 1,249 transfers that carried release 1.1's functional hold
-  buffers still see more than 5 ps of capture-late skew at FF, against the goal of none; 120 are launched
-  by the `csr_clk` branch and 38 by the product input gate.
-- The power goal is met by 0.04 mW (15.55 against 15.59 mW of logic power). Power and IR are estimates:
-  sign-off counts each bank at about 8.3 mW (its view plus the locked 2.5 mW) where the specification
-  takes 2.5 mW, and the bank view is typical only.
-- The stage margins measured on release 1.2 (placement 100.5, tree 21.2, global route 0.5 ps before the
-  margins) are recorded, not applied to `flow/r12/stage_margins.toml`.
-- The clock-gate study's cloning and branch-delay scripts were not kept in the repository; only their
-  figures are in the runs record.
-- The RC correlation's net-to-net scatter stays large (mean absolute error 14% to 24% per layer on
-  release 1.1).
+- Port registers from the mean on the derivative (pending): 45.9 ps at SS (`u_control.skid_tag`, early),
+  against the goal of 40 ps (sign-off's bar is 47.2 ps). Its first run read 41.8 ps (a lane 1 input
+  register, late). No fix has been tried.
+- Hold buffers on release 1.2 (pending): 2,071 and 150.9 um2 against the goal of 1,919 and 140 um2, after
+  four attempts. About 480 sit on the 206 product inputs, which need about 20 ps each at FF under the
+  SDC's 8 ps hold uncertainty, and much of the functional remainder is launched by the `csr_clk` branch
+  or the product input gate, which the plan leaves out of balancing. The derivative has no hold-buffer
+  goal and carries 2,598 (189.5 um2).
+- Gated transfers on release 1.2 (pending): 188 of the 1,249 transfers that carried release 1.1's
+  functional hold buffers still see more than 5 ps of capture-late skew at FF, against the goal of none.
+  The derivative was not measured.
+- The derivative's post-route ECO stage found nothing to mend in the release run. Its edit, route and
+  conflict rounds were run only on the derivative's first run, where one hold cell was added and one
+  held net rerouted in the second round; the stage's make recipe itself has not yet run an edit.
+- The derivative's static IR drop rests on its doubled M7, M8 and M9 straps; with the bump array centred
+  on its die it takes two bump columns per rail. A different bump alignment on the chip needs the feed
+  table made again (`feed_points.py --shift`) and the `ir` check run again.
+- Power and IR are estimates: sign-off counts each bank at about 8.3 mW (its view plus the locked 2.5 mW)
+  where the specification takes 2.5 mW, and the bank view is typical only.
+- The RC correlation's net-to-net scatter stays large (mean absolute error 12% to 24% per layer).
 - The four-state start-up check runs on the synthesized netlist in place of the RTL, because Icarus stops
   at a member select in `lta_normalizer`.
+- The release-input check follows only `$(VAR)/path` references in the flow configurations and the
+  script-relative `source` of hook scripts; the make files and the tool versions are not on its list.
 
 ## Building
 
@@ -102,31 +109,36 @@ nothing of it is kept in this repository.
 
 | command | what it does |
 |---|---|
-| `bash tests/run_ci.sh` | the test command run by CI: release 1.1's inputs against their release, model tests, unit tests, lane proof, sign-off on the sources (lock, design, bench, mutants, coverage), release 1.2's flow through placement with its checks, and the early sign-off |
-| `make r12-synth` ... `make r12-final` | release 1.2's flow stages; a stage reruns when the content of its inputs changes |
+| `bash tests/run_ci.sh` | the test command run by CI: the release-input check of releases 1.1 and 1.2, model tests, unit tests, lane proof, sign-off on the sources (lock, design, bench, mutants, coverage) of both products, and both products' flows through placement with their checks and early sign-off, side by side |
+| `make signoff` | both products from a clean checkout, side by side at pinned thread counts (release 1.2 on 8, the derivative on 6): flow to GDS, the derivative's ECO, `signoff run` on each configuration, the target checks, the own checks, the views' read-back, the layout pictures and the surveys (`SIGNOFF_ARGS=--record` renews their rows of `runs/signoff.csv`; logs in `build/signoff_r12.log` and `build/signoff_l4.log`) |
+| `make signoff-r12`, `make signoff-l4` | one product, built and signed off as above |
+| `make l4-synth` ... `make l4-final`, `make l4-eco` | the derivative's flow stages and its post-route hold ECO; a stage reruns when the content of its inputs changes |
+| `make r12-synth` ... `make r12-final` | release 1.2's flow stages |
 | `make synth` ... `make final` | release 1.0's flow stages, the base of release 1.1 |
-| `make r12-ci-flow`, `make ci-flow` | release 1.2's and release 1.0's flow through placement with the floorplan and constraint checks |
-| `make signoff` | release 1.2 from a clean checkout to GDS, `signoff run` on its configuration, `make r12-check`, the own checks, the views' read-back, the layout picture and the survey (`SIGNOFF_ARGS=--record` renews its rows of `runs/signoff.csv`) |
+| `make l4-ci-flow`, `make r12-ci-flow`, `make ci-flow` | a product's flow through placement with the floorplan and constraint checks |
 | `make signoff-1.1` | release 1.0 and its boundary ECO as released, with the ECO's sign-off, port check, own checks, views and survey |
-| `make r12-check` | port hold per mode and corner, pin nets, hold buffers and SLVT share on release 1.2's database |
-| `make survey` | power, clock arrival, setup slack and hold-gap survey of a routed database (`SURVEY_ODB=` and the other `SURVEY_` variables) |
+| `make l4-check`, `make r12-check` | port hold per mode and corner, pin nets, hold buffers and SLVT share on a product's database |
+| `make l4-checks`, `make checks` | the own checks on the derivative's or release 1.2's layout (`checks/run_all.sh`) |
+| `make l4-views`, `make l4-views-check`, `make views`, `make views-check` | the hand-off views (GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode) of the derivative (`build/views_l4/`) or of release 1.2 (`build/views/`), and their read-back |
+| `make l4-survey`, `make survey` | power, clock arrival, setup slack and hold-gap survey of a routed database |
+| `make l4-image`, `make r12-image` | the layout pictures `runs/layout_l4.png` and `runs/layout.png` |
 | `make eco` | the boundary ECO on release 1.0's routed database, into `build/flow/results/asap7/rigaudon_lta/eco/` |
-| `make eco-check`, `make eco-survey` | port hold per mode and corner and pin nets on the ECO's database; the pin-net survey before and after |
-| `make views`, `make views-check` | the hand-off views (GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode) from release 1.2's database, and their read-back; `VIEW_RESULTS=` takes them from another finished run |
+| `make eco-check`, `make eco-survey` | port hold per mode and corner and pin nets on release 1.1's database; the pin-net survey before and after |
 
 ## Contents
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench and the SRAM simulation model |
-| `tests/` | unit tests, CI entry point, test inputs (`tests/cases/`) |
+| `rtl/` | SystemVerilog, one module per file; `rigaudon_lta_l4.sv` is the derivative's top |
+| `designs/` | the derivative's design JSON (release 1.2's is `design.json`) |
+| `tb/` | top-level testbench, which takes its top and lane count from bench defines, and the SRAM simulation model |
+| `tests/` | unit tests, CI entry point, the release-input check, test inputs (`tests/cases/`) |
 | `formal/` | SBY proof of the lane |
 | `model/` | Python reference model and its tests |
-| `flow/` | kit set-up, constraints by mode, synthesis, hook scripts, flow checks; `flow/r12/` is release 1.2's configuration, hooks and margins |
+| `flow/` | kit set-up, constraints by mode, synthesis, hook scripts, flow checks; `flow/product.mk` gives each product its stages; `flow/r12/` is release 1.2's configuration, hooks and margins; `flow/l4/` is the derivative's configuration, grid, per-layer RC, margins and ECO stage |
 | `survey/` | the power and area survey of a routed database |
 | `eco/` | the boundary ECO: survey, plan, edit, route and finish scripts, and the port check |
-| `checks/` | own sign-off scripts for what `signoff` does not measure |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 (the ECO) and 1.2, their shared part, the locked limits and the pending list |
+| `checks/` | own sign-off scripts for what `signoff` does not measure, per product |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 (the ECO), 1.2 and the derivative, their design files, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table, run records, layout picture |
+| `runs/` | run table, run records, layout pictures |
