@@ -188,6 +188,16 @@ banks, mW                             46.732                 58.437
 The derivative has no hold-buffer goal. Its macro class is larger than release 1.2's (160 against 17),
 and its port class smaller (319 against 595, with 162 west pins against 207).
 
+At the release commit (2e657d5, "Release 1.3") ``signoff run ... --release`` on the same build gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS rigaudon_lta_l4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rigaudon_lta-r12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` on a fresh clone of that commit, with an empty home folder, gave ``16 passed, 0 failed`` in
+12 minutes, while the two release checks ran beside it.
+
 Not run in this record: the gated-transfer skew study of release 1.2 on the derivative, and
 ``make signoff-1.1``, whose inputs the release-input check holds to release 1.1.
 

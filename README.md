@@ -25,7 +25,9 @@ checks give 9 of 9 on each. Release 1.2 rebuilt in that run has the released rou
 `6_final.def`, byte for byte) and the same figures. One of the
 derivative's own targets is missed (port registers from the mean, 45.9 ps against 40 ps at SS) and the
 two release 1.2 targets stay missed, all in `signoff/pending`, so neither product is signed off on
-them. See Status. Release 1.1 stays buildable with `make signoff-1.1`, and CI fails if a file that the
+them. `signoff run ... --release` at the release commit (2e657d5, message "Release 1.3") on that run's build
+gives SIGNOFF PASS on both configurations (29 checks each, record 17 of 17 and 18 of 18). See Status.
+Release 1.1 stays buildable with `make signoff-1.1`, and CI fails if a file that the
 release 1.1 or 1.2 build reads differs from its release.
 
 ## Targets and results
