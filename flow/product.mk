@@ -37,7 +37,7 @@ $(2)_PLACE_INPUTS := $$($(2)_RESULTS)/2_floorplan.odb flow/constraints/func.sdc 
   flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl $$(addprefix $$(R12_SCRIPTS)/,place_repair.tcl port_buffers.tcl \
   stage_margin.tcl) $(8)
 $(2)_CTS_INPUTS := $$($(2)_RESULTS)/3_place.odb flow/constraints/func.sdc $$($(2)_PLATFORM_STAMP) \
-  flow/scripts/pre_cts.tcl $$(addprefix $$(R12_SCRIPTS)/,post_cts.tcl stage_margin.tcl port_lock.tcl recover_power.tcl) \
+  flow/scripts/pre_cts.tcl $$(addprefix $$(R12_SCRIPTS)/,post_cts.tcl port_gates.tcl stage_margin.tcl port_lock.tcl recover_power.tcl) \
   $(8) flow/r12/flow.sdc
 $(2)_GRT_INPUTS := $$($(2)_RESULTS)/4_cts.odb $$($(2)_PLATFORM_STAMP) $$(addprefix $$(R12_SCRIPTS)/,pre_global_route.tcl \
   recover_power.tcl port_lock.tcl corner_hold.tcl corner_hold_timing.tcl stage_margin.tcl) $(8) \

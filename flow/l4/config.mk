@@ -22,3 +22,14 @@ export STAGE_MARGIN_FILE = $(L4_DIR)/stage_margins.toml
 # narrower die takes two bump columns per rail where the five-lane die takes
 # three (specification, section "Four-lane derivative").
 export PDN_TCL = $(L4_DIR)/power_grid.tcl
+
+# PORT-REGISTER GATES
+# The gates of the product input and skid registers span all four lanes,
+# and the tree builder clocked their registers 37 to 46 ps ahead of the
+# mean at SS on the release 1.3 run, against the specification's 40 ps.
+# Each such gate gets delay buffers at its clock pin until its port
+# registers are within half of that bound (flow/r12/scripts/port_gates.tcl).
+export PORT_GATE_ALLOWANCE_PS = 20
+export PORT_GATE_BUFFER = BUFx2_ASAP7_75t_L
+export PORT_GATE_MAX_BUFFERS = 3
+export PORT_GATE_CORNER = slow

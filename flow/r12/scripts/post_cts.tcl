@@ -53,6 +53,7 @@ foreach inst [$block getInsts] {
 }
 
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::bank_clock_gates [dict create]
 foreach bank_name $::bank_clock_pins {
   set bank [$block findInst $bank_name]
   if {![regexp {^(.*u_lane\.)} $bank_name -> prefix] || ![dict exists $lane_gates $prefix]} {
@@ -94,6 +95,7 @@ foreach bank_name $::bank_clock_pins {
   $buffer setLocation $x [expr {$pin_y - [$buffer_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   utl::info FLW 944 "bank clocks: $bank_name on the clock of gate [$gate getName] ([$tap getName])"
+  dict set ::bank_clock_gates [$buffer getName] [$gate getName]
 }
 
 # CLOCK INPUT
@@ -128,6 +130,13 @@ $clock_buffer setPlacementStatus PLACED
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# PORT-REGISTER GATES
+# Only where the product's configuration sets an allowance; release 1.2
+# sets none.
+if {[info exists ::env(PORT_GATE_ALLOWANCE_PS)] && $::env(PORT_GATE_ALLOWANCE_PS) ne ""} {
+  source [file join [file dirname [info script]] port_gates.tcl]
+}
 
 foreach bank_name $::bank_clock_pins {
   set arrival [get_property [get_pins "$bank_name/rclk"] arrival_max_rise]
