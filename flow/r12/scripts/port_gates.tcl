@@ -228,6 +228,12 @@ proc ::port_gates::delay_gate {block gate_name registers corner allowance buffer
     lassign [$gate getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    # Supply pins are joined before the buffer is held, since global_connect
+    # passes over a dont-touch instance.
+    global_connect
+    if {[[$buffer findITerm VDD] getNet] eq "NULL" || [[$buffer findITerm VSS] getNet] eq "NULL"} {
+      utl::error FLW 992 "port gates: [$buffer getName] has no supply"
+    }
     $buffer setDoNotTouch 1
     estimate_parasitics -placement
     lassign [offsets $registers $corner] new_low new_high
