@@ -837,6 +837,36 @@ conflict between a new wire and a held one, so the result is checked around the 
 A plan with no edit leaves the flow's database as it is. Sign-off, the checks and the views read the
 ECO's results.
 
+Port-register gates
+~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps release 1.2's goal for its port registers, at most 40 ps from the mean clock
+arrival at SS (section "Power and area recovery", "Goals"). The tree builder takes a clock gate as one sink and balances its clock pin against an
+estimate of the subtree below it. At four lanes the gates of the product input and skid registers each
+clock 161 registers spread over all four lane blocks, north and south, and the estimate fell short: on
+the derivative's first release run those registers sat 37 to 46 ps ahead of the mean at SS. Gates
+behind the delay chains that the tree builder adds to balance the others can come out late instead; a
+fetch register at the end of a scan chain sat 41.8 ps after the mean on the first run.
+
+The derivative's tree stage therefore runs ``flow/r12/scripts/port_gates.tcl`` once the tree is built
+and the SDC has been read again, ahead of timing repair. It finds the registers that a product, record
+or scan port path of ``clk`` starts or ends at, groups them by clock gate, and times them on the
+placement estimate at the slow corner against the mean that the SDC's port budgets use:
+
+- a gate whose earliest port register is more than 20 ps ahead of the mean gets a ``BUFx2`` delay
+  buffer at its clock pin, one at a time, until that register is within 20 ps; a buffer that would put
+  the gate's latest port register more than 20 ps after the mean is taken out again;
+- a gate whose latest port register is more than 20 ps after the mean takes its clock from one buffer
+  further up the tree builder's delay chain, a buffer at a time, on the same terms;
+- a bank clock buffer hung on a gate's clock moves with the gate, and the SDC is read again so that the
+  port budgets' reference follows the new mean.
+
+The allowance of 20 ps is half of that goal, which leaves the other half for the change
+from the placement estimate to extracted parasitics and routing. Delaying the product gates costs port
+hold at the product inputs, which the flow's port-hold step repairs after global routing with the other
+port paths, and gives the same amount back on the transfers that those registers launch. Release 1.2
+sets no allowance, so its tree stage and its layout are unchanged.
+
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
 

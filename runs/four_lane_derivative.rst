@@ -3,7 +3,8 @@ Four-lane derivative
 
 The derivative ``rigaudon_lta_l4`` is the frozen RTL at four lanes, built by release 1.2's flow into its
 own outline (specification, section "Four-lane derivative"). This record covers its first flow run, the
-fixes that followed, and the release build of both products.
+fixes that followed, the first release build of both products, the port-register gates that followed it,
+and the release build of both products with them.
 
 First run
 ---------
@@ -111,8 +112,8 @@ routed three nets with no marker left:
    eco: round 1, 3 nets routed, 0 violations
    eco conflicts: 0 markers with a touched net, 0 held nets to reroute:
 
-Release run
------------
+First release run
+-----------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of 1ba6b14 with an empty ``build/``, from
 13:01 to 14:53 on this machine. It built release 1.2 on 8 threads and the derivative on 6, side by side,
@@ -200,6 +201,93 @@ At the release commit (2e657d5, "Release 1.3") ``signoff run ... --release`` on 
 
 Not run in this record: the gated-transfer skew study of release 1.2 on the derivative, and
 ``make signoff-1.1``, whose inputs the release-input check holds to release 1.1.
+
+Port-register gates
+-------------------
+
+The first release run passed sign-off but missed the derivative's goal for port registers (40 ps from
+the mean clock arrival at SS; sign-off's bar is 47.2 ps). Sign-off's ``clocks`` item
+``port_skew/func/SS/clk`` read 45.9 ps at ``u_core.u_control.skid_tag``, and
+``flow/r12/scripts/gate_skew.tcl`` on that layout at SS (extracted parasitics) gave the cause:
+
+.. code-block:: text
+
+   mean register arrival clk 313.5 ps, csr_clk 296.4 ps
+   interface  clock     count  below_ps  above_ps worst register
+   product    clk         327     -45.9      12.9 u_core.u_control.skid_tag$_DFFE_PP_ -45.9
+   record     clk         126     -16.5      13.7 rec_tdata[3]$_DFFE_PP_ -16.5
+   scan       clk          16     -16.0      36.7 u_core.g_lane[1].u_lane.fetch_re[11]$_DFFE_PP_ +36.7
+
+   gates 78, sink-mean latency min 271.4 mean 317.5 max 356.0 spread 84.7 sigma 18.6 ps
+
+Of the 327 product port registers, 322 sit behind two clock gates (``_47265_``, the input registers of
+all four lanes, and ``_47271_``, their skid registers), 161 registers each, 36 to 46 ps ahead of the
+mean. Their clock pins are fed straight from a leaf of the tree (162.5 ps), while the tree builder put
+up to four ``delaybuf`` buffers ahead of other gates. The subtree below each of the two gates spans
+both rows of lane blocks, and the tree builder's estimate of it fell about 40 ps short. At the other end,
+gates behind those delay chains came out late: the first run's worst port register was a scan-chain
+end on such a gate (``g_lane[1].u_lane.fetch_re[12]``, +41.8 ps).
+
+The tree stage now runs ``flow/r12/scripts/port_gates.tcl`` after the tree and before timing repair
+(specification, "Four-lane derivative", "Port-register gates"). ``l4_gates`` ran it from the tree stage
+on ``l4_release``'s placement (sources 5050418, 6 threads), through GDS:
+
+.. code-block:: text
+
+   [INFO FLW-0986] port gates: 457 port registers of clk on 12 gates, allowance 20 ps at slow
+   [INFO FLW-0990] port gates: _47245_, 2 port registers, +31.2 to +32.6 ps from the mean before, +6.9 to +8.3 after, 1 delay buffers of the tree builder skipped
+   [INFO FLW-0990] port gates: _47258_, 1 port registers, +40.4 to +40.4 ps from the mean before, +13.3 to +13.3 after, 1 delay buffers of the tree builder skipped
+   [INFO FLW-0990] port gates: _47265_, 161 port registers, -42.1 to -36.6 ps from the mean before, -4.0 to +1.5 after, 2 x BUFx2_ASAP7_75t_L added
+   [INFO FLW-0990] port gates: _47271_, 161 port registers, -45.1 to -35.9 ps from the mean before, -6.8 to +2.4 after, 2 x BUFx2_ASAP7_75t_L added
+   [INFO FLW-0990] port gates: _47283_, 1 port registers, +21.0 to +21.0 ps from the mean before, +21.0 to +21.0 after, 0 delay buffers of the tree builder skipped
+   [WARNING FLW-0989] port gates: _47283_ stays outside the allowance (u_core.counts[221]$_SDFFCE_PN0P_)
+
+One ``BUFx2`` added about 19 ps at SS, so each product gate took two, and one delay buffer of the tree
+builder's chains took about 25 ps off each late gate. ``_47283_`` has no delay chain ahead of it and
+stayed at +21.0 ps. The tree stage read the same setup as ``l4_release`` (+65.6 ps after its repair,
++62.9 ps after recovery) and -25.9 ps of hold before the global-route repair against -48.3 ps. That
+repair added 1,475 hold buffers and the port and crossing step 672 more, 2,147 in all against
+``l4_release``'s 2,598 (2,217 and 381): the delayed input and skid registers need fewer buffers on the
+transfers that they launch, and the product inputs need more.
+
+Sign-off on ``l4_gates`` (its flow results taken as the ECO's, run with ``-j 4``) failed ``grid`` and
+``ir`` only, on the supply pins of the four added buffers, which ``global_connect`` had passed over
+because the step marks them dont-touch. The step now joins them first (5e88a0c). Its other figures:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk    0.025556 ns (at most 0.04715), u_core.counts[221]$_SDFFCE_PN0P_/CLK at 0.3369, mean 0.3114
+   port_skew/func/TT/clk    0.016903 ns (at most 0.04715), u_core.counts[221]$_SDFFCE_PN0P_/CLK
+   port_skew/func/FF/clk    0.012198 ns (at most 0.04715), u_core.counts[221]$_SDFFCE_PN0P_/CLK
+   port_skew/shift/SS/clk   0.049455 ns (at most 0.5), u_core.g_lane[1].u_lane.history_data[7]$_DFFE_PP_/CLK
+
+In ``shift`` the scan enable reaches every register, so all 6,276 count as port registers there, against
+a bar of 500 ps (5% of the 10 ns shift period); sign-off's figure ``port_skew_ns`` is the largest item
+of both modes. The goal of 40 ps is read from the ``func`` item at SS, as it was for release 1.2
+(34.6 ps there, with 43.6 ps in ``shift``).
+
+===========================================  =======================  ========================
+figure (sign-off unless named)               ``l4_release``           ``l4_gates``
+===========================================  =======================  ========================
+port registers from the mean, func SS        45.9 ps (early)          25.6 ps (late)
+product port registers (``gate_skew``)       -45.9 to +12.9 ps        -7.5 to +14.2 ps
+record port registers (``gate_skew``)        -16.5 to +13.7 ps        -19.5 to +15.1 ps
+scan port registers (``gate_skew``)          -16.0 to +36.7 ps        -18.3 to +25.6 ps
+setup, func, SS / TT / FF                    +39.1 / +152.8 / +190.8  +33.8 / +119.1 / +162.9
+hold, func, SS / TT / FF                     +19.5 / +13.7 / +5.6     +18.9 / +7.7 / +1.9
+hold, shift, FF                              +5.6 ps                  +1.7 ps (``rec_tready``)
+hold buffers: scan, macro, port, functional  158, 160, 319, 1,961     148, 60, 616, 1,323
+all hold buffers                             2,598                    2,147
+cell area                                    4,958.4 um2              4,925.6 um2
+block power at TT                            79.9 mW                  79.8 mW
+clock-pin slew at TT                         37.5 ps                  37.6 ps
+===========================================  =======================  ========================
+
+The worst hold on ``l4_gates`` is a port path, ``rec_tready`` to ``rec_tvalid``: +1.9 ps in ``func`` and
++1.7 ps in ``shift`` at FF, against +12.8 ps on ``l4_release``. The registers' clock moved by 2 ps; the
+rest is the path itself, which the port-hold step repaired to its 11 ps target on the global-route
+estimate. That is the estimate's tail that the post-route ECO stage exists for: its plan adds a hold
+cell on a port path under 2.5 ps. ``l4_gates`` was not taken through the ECO stage.
 
 Checks that take the product
 ----------------------------
