@@ -331,7 +331,16 @@ die                                 101.364 x 140.310 um                95.12 x 
 bumps per rail, VDD and VSS         12 and 8                            8 and 8
 ==================================  ==================================  ==================================
 
-In the release run of release 1.3 (runs record "Four-lane derivative") the derivative signed off at
-+39.1 ps of setup at SS and +5.6 ps of hold at FF, with 79.9 mW at TT (66.7 mW of it in the banks, an
-estimate) and 2.12% of static drop on VDD and 1.82% on VSS inside the block. Its timing model was within
-tolerance of the block on every arc at SS, TT and FF.
+In the release run of release 1.3 (runs record "Four-lane derivative", "Release run") the derivative
+signed off at +33.8 ps of setup at SS and +5.0 ps of hold at FF, with 79.8 mW at TT (66.7 mW of it in
+the banks, an estimate) and 2.12% of static drop on VDD and 1.82% on VSS inside the block. Its timing
+model was within tolerance of the block on every arc at SS, TT and FF. Its mean insertion delay and the
+largest offset of a port register from it (``func``) are:
+
+========  ======================  ==================================
+corner    mean ``clk`` arrival    largest port register offset
+========  ======================  ==================================
+SS        311.4 ps                25.6 ps (limit 47.2 ps)
+TT        233.4 ps                16.9 ps
+FF        188.8 ps                12.2 ps
+========  ======================  ==================================

@@ -289,6 +289,101 @@ rest is the path itself, which the port-hold step repaired to its 11 ps target o
 estimate. That is the estimate's tail that the post-route ECO stage exists for: its plan adds a hold
 cell on a port path under 2.5 ps. ``l4_gates`` was not taken through the ECO stage.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` ran again from a clean checkout of d96898b with an empty
+``build/``, from 17:42 to 19:39 on this machine, release 1.2 on 8 threads and the derivative on 6, side
+by side. Its exit status was 2 only because of release 1.2's known hold-buffer miss in ``make r12-check``.
+The run is ``l4_final`` for the derivative. Its placement is ``l4_release``'s (the same ``3_place.odb``),
+and its tree stage printed the same port-gate lines as ``l4_gates``.
+
+Release 1.2 came out as released again: its ``6_final.def`` is byte for byte the released one (SHA-256
+3b19d9ef...), so the port-gate hook and the bank-gate table added to ``flow/r12/scripts/post_cts.tcl``
+change nothing where no allowance is set, and its rows in ``runs/signoff.csv`` are unchanged.
+
+The derivative's ECO stage ran its first edit through ``make``, on the port path that ``l4_gates``
+showed:
+
+.. code-block:: text
+
+   hold rec_tready rec_tvalid$_SDFFCE_PN0P_/D  # 1.67 ps, shift FF
+   hold rec_tready eco_hold_rec_tready4510 BUFx2_ASAP7_75t_L before rec_tvalid$_SDFFCE_PN0P_/D, 349 fillers cleared
+   eco: 189 nets held near the touched ones as special wires
+   eco: round 1, 2 nets routed, 0 violations
+   eco conflicts: 0 markers with a touched net, 0 held nets to reroute:
+
+.. code-block:: text
+
+   SIGNOFF PASS rigaudon_lta_l4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rigaudon_lta-r12: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   port_skew/func/SS/clk 0.025556 ns (at most 0.04715), u_core.counts[221]$_SDFFCE_PN0P_/CLK at 0.3369, mean 0.3114
+   port_hold: PASS every port path has at least 2 ps of hold (worst 5.02 ps), every pin net within 3.4 fF, block slacks within 1 ps of sign-off
+   checks: 9 of 9 passed (rigaudon_lta_l4, layout .../rigaudon_lta_l4/eco/6_final.odb)
+   views-check: PASS
+
+===========================================  =========================  ===========================
+figure (sign-off unless named)               ``l4_release``             ``l4_final``
+===========================================  =========================  ===========================
+setup, func, SS / TT / FF                    +39.1 / +152.8 / +190.8    +33.8 / +119.1 / +162.9
+setup, shift, SS                             +431.9 ps                  +436.2 ps
+hold, func, SS / TT / FF                     +19.5 / +13.7 / +5.6       +22.5 / +13.8 / +5.3
+hold, shift, SS / TT / FF                    +18.7 / +13.7 / +5.6       +21.8 / +13.8 / +5.0
+port registers from the mean, func SS        45.9 ps                    25.6 ps (``counts[221]``)
+port registers from the mean, func TT / FF   not recorded               16.9 / 12.2 ps
+port hold before the ECO stage               +6.78 ps                   +1.67 ps (``rec_tready``, shift FF)
+port hold after it (``make l4-check``)       +6.78 ps, no edit          +5.02 ps (``rec_tready``, shift FF)
+largest pin net                              1.96 fF                    1.96 fF (``csr_wdata[5]``)
+static IR drop, VDD / VSS                    2.12 / 1.82%               2.12 / 1.82%
+RC correlation, signed mean M2 to M6         -2.2% to +2.1%             -2.6% to +0.9%
+stage margins (place, tree, grt)             +3.5, -14.9, -41.6 ps      +10.6, -1.4, -40.4 ps
+cell area                                    4,958.4 um2                4,925.6 um2
+placed cells                                 32,610                     32,163
+block power at TT                            79.9 mW                    79.8 mW
+leakage at TT                                1.078 mW                   1.078 mW
+clock-pin slew at TT                         37.5 ps                    37.6 ps
+SLVT share                                   0.14%                      0.14%
+timing model, worst arc (views-check)        -0.86 ps hold              -0.87 ps hold (``csr_rready``, SS)
+===========================================  =========================  ===========================
+
+The tree stage read 33.6 ps optimistic on the release run (27.3 ps standard deviation), close to the
+34.8 ps on which the margin record's 35 ps rests. The margin of 40 ps at global route is 40.4 ps
+pessimistic; it is the release 1.2 setting and changes no repair, since the stage's recovery floor is
+46.5 ps.
+
+Hold buffers by class and the logic power split at TT (``make l4-survey``) on ``l4_final``, with release
+1.2 from the same run:
+
+====================================  =====================  =====================
+class                                 ``rigaudon_lta_l4``    ``rigaudon_lta``
+====================================  =====================  =====================
+scan hold buffers                     148                    157
+macro hold buffers                    60                     17
+port hold buffers                     616                    595
+functional hold buffers               1,323                  1,302
+all hold buffers                      2,147, 156.5 um2       2,071, 150.9 um2
+clock tree, mW                        4.573                  5.325
+clock gates, mW                       0.096                  0.110
+register clock pins, mW               3.589                  4.403
+registers less clock pins, mW         2.011                  2.442
+combinational logic, mW               2.290                  2.791
+hold buffers, mW                      0.425                  0.385
+port buffers, mW                      0.088                  0.090
+logic, mW                             13.071                 15.548
+banks, mW                             46.731                 58.437
+====================================  =====================  =====================
+
+The derivative has no hold-buffer goal. The port-gate step moved 297 buffers into the port class and
+took 638 out of the functional class and 100 out of the macro class; the hold-buffer count is the ECO's
+one cell above the flow's 2,147 (the class table counts buffers that ``repair_timing`` or the port-hold
+step named, and the ECO's hold cell is named ``eco_hold_*``).
+
+``make signoff-1.1`` ran from a clean checkout of 8c9db76 on 8 threads (15:25 to 17:15): SIGNOFF PASS
+for ``rigaudon_lta`` (28 checks) and ``rigaudon_lta-eco`` (29), ``make eco-check`` PASS (port hold worst
+2.75 ps, as recorded for release 1.1), the own checks 9 of 9 on the ECO's layout, and ``make
+views-check`` PASS on its views. The views of the flow's layout before the ECO failed with 22 misses, as
+in the runs record "Hand-off views".
+
 Checks that take the product
 ----------------------------
 

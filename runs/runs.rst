@@ -61,6 +61,12 @@ l4_release               placement   +104.2    0         not run    not run   no
 l4_release               CTS         +62.9     0         -48.3      not run   not run   7,009 (61%)
 l4_release               global rt   +40.9     0         not run    0         not run   7,261 (63%)
 l4_release               GDS         +39.1     0         +5.6       0         0         7,288 (63%)
+l4_gates                 CTS         +62.9     0         -25.9      not run   not run   7,009 (61%)
+l4_gates                 GDS         +33.8     0         +6.0       0         0         7,256 (63%)
+l4_final                 placement   +104.2    0         not run    not run   not run   6,802 (59%)
+l4_final                 CTS         +62.9     0         -25.9      not run   not run   7,009 (61%)
+l4_final                 global rt   +40.2     0         not run    0         not run   7,207 (62%)
+l4_final                 GDS         +33.8     0         +6.0       0         0         7,256 (63%)
 =======================  ==========  ========  ========  =========  ========  ========  =============
 
 The second clock tree run was stopped during repair, and its figures are the repair's last line. Sign-off
@@ -101,5 +107,10 @@ has release 1.2's grid, per-layer RC and margins; sign-off failed it on IR drop,
 SS and on the record, and its own checks on the RC correlation of M5. ``l4_release`` is the derivative's
 half of ``make signoff`` from a clean checkout of 1ba6b14, with its own grid, per-layer RC and margins;
 its ECO stage found no port path to mend, and sign-off passed it (+39.1 ps of setup, +5.6 ps of hold at
-FF). The same run rebuilt release 1.2 with the released ``6_final.def``. The global-route rows give the
+FF). The same run rebuilt release 1.2 with the released ``6_final.def``. ``l4_gates`` builds the tree stage onward again on
+``l4_release``'s placement with the port-gate step of the tree stage (sources 5050418); its global-route
+row was not kept, and sign-off failed it only on the supply pins of the step's four buffers. ``l4_final``
+is the derivative's half of ``make signoff`` from a clean checkout of d96898b, with the port-gate step;
+its ECO stage added one hold cell (``rec_tready``), and sign-off passed it (+33.8 ps of setup, +5.0 ps of
+hold at FF). The same run again rebuilt release 1.2 with the released ``6_final.def``. The global-route rows give the
 stage's setup after its repair, and the CTS rows the tree stage's hold before the global-route repair.
