@@ -378,6 +378,16 @@ took 638 out of the functional class and 100 out of the macro class; the hold-bu
 one cell above the flow's 2,147 (the class table counts buffers that ``repair_timing`` or the port-hold
 step named, and the ECO's hold cell is named ``eco_hold_*``).
 
+At the release commit (8957a84, "Release 1.3") ``signoff run ... --release`` on the same build gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS rigaudon_lta_l4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rigaudon_lta-r12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record 17 of 17 and 18 of 18. ``.ci/run`` on a fresh clone of that commit, with an empty home
+folder, gave ``16 passed, 0 failed`` in about 10 minutes.
+
 ``make signoff-1.1`` ran from a clean checkout of 8c9db76 on 8 threads (15:25 to 17:15): SIGNOFF PASS
 for ``rigaudon_lta`` (28 checks) and ``rigaudon_lta-eco`` (29), ``make eco-check`` PASS (port hold worst
 2.75 ps, as recorded for release 1.1), the own checks 9 of 9 on the ECO's layout, and ``make

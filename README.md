@@ -26,7 +26,9 @@ checks give 9 of 9 on each. Release 1.2 rebuilt in that run has the released rou
 `6_final.def`, byte for byte) and the same figures. One of the derivative's own targets is met only
 with its post-route ECO stage (port hold: one path at 1.67 ps before the stage's one hold cell, 5.02 ps
 after), and the two release 1.2 targets stay missed, all in `signoff/pending`, so neither product is
-signed off on them. An earlier release commit (2e657d5) built the derivative without the port-gate step;
+signed off on them. `signoff run ... --release` at the release commit (8957a84, message "Release 1.3")
+on that run's build gives SIGNOFF PASS on both configurations (29 checks each, record 17 of 17 and 18
+of 18). An earlier release commit (2e657d5) built the derivative without the port-gate step;
 it missed the port-register goal (45.9 ps) and met port hold with no ECO edit (runs record "Four-lane
 derivative", "First release run"). See Status.
 Release 1.1 stays buildable with `make signoff-1.1` (rerun from a clean checkout of 8c9db76: SIGNOFF PASS
