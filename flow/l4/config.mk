@@ -33,3 +33,9 @@ export PORT_GATE_ALLOWANCE_PS = 20
 export PORT_GATE_BUFFER = BUFx2_ASAP7_75t_L
 export PORT_GATE_MAX_BUFFERS = 3
 export PORT_GATE_CORNER = slow
+
+# PORT HOLD
+# The port-hold step after global routing reads the SDC after the
+# parasitic estimate, as sign-off does, so that its port delays refer to
+# the same mean clock arrival (flow/r12/scripts/corner_hold_timing.tcl).
+export HOLD_ESTIMATE_FIRST = 1

@@ -10,9 +10,22 @@ foreach library $::env([dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $corner])
 }
 read_db $::env(HOLD_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(HOLD_SDC_DIR)/$mode.sdc
-estimate_parasitics -global_routing
+# The SDC's port delays refer to the register clock pin at the mean clock
+# arrival, which it measures as it is read, and sign-off reads it with the
+# parasitics in place. Read before the estimate, the mean is a tree's
+# without wires: on the derivative's routed layout that reference was about
+# 6 ps later at FF than sign-off's, and every port path read that much more
+# hold. HOLD_ESTIMATE_FIRST reads the SDC after the estimate. Release 1.2
+# was built with the SDC read first, and keeps that order.
+if {[info exists ::env(HOLD_ESTIMATE_FIRST)] && $::env(HOLD_ESTIMATE_FIRST)} {
+  estimate_parasitics -global_routing
+  set ::clock_tree_built 1
+  read_sdc $::env(HOLD_SDC_DIR)/$mode.sdc
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(HOLD_SDC_DIR)/$mode.sdc
+  estimate_parasitics -global_routing
+}
 
 set stream [open $::env(HOLD_OUT).tmp w]
 # Each line ends with the data path's pins, so the repair can choose where
