@@ -867,6 +867,19 @@ hold at the product inputs, which the flow's port-hold step repairs after global
 port paths, and gives the same amount back on the transfers that those registers launch. Release 1.2
 sets no allowance, so its tree stage and its layout are unchanged.
 
+Port hold
+~~~~~~~~~
+
+The SDC's port delays refer to the register clock pin at the mean clock arrival, which the SDC measures
+as it is read, and sign-off reads it with the extracted parasitics in place. The port-hold step of
+release 1.2 ("Hold margin" in the plan of "Power and area recovery") reads the SDC before its
+global-route estimate, so that its reference is the mean of a tree without wires. On the derivative that
+reference stood 4.9 to 6.5 ps later at FF than sign-off's, and every input of ``clk`` read that much more
+hold in the step than at sign-off. The derivative's configuration sets ``HOLD_ESTIMATE_FIRST``, and the
+step then reads the SDC after the estimate. Release 1.2 keeps its order, so that its layout is unchanged.
+The post-route ECO stage stays as the derivative's last step; with no port path under its 2.5 ps it
+takes the flow's layout over unchanged.
+
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
 
