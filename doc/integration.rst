@@ -331,8 +331,9 @@ die                                 101.364 x 140.310 um                95.12 x 
 bumps per rail, VDD and VSS         12 and 8                            8 and 8
 ==================================  ==================================  ==================================
 
-In the release run of release 1.3 (runs record "Four-lane derivative", "Release run") the derivative
-signed off at +33.8 ps of setup at SS and +5.0 ps of hold at FF, with 79.8 mW at TT (66.7 mW of it in
+In the release run of release 1.3 (runs record "Four-lane derivative", "Second release run", run
+``l4_ref``) the derivative signed off at +35.6 ps of setup at SS and +5.9 ps of hold at FF, with every
+port path at +9.45 ps of hold or more and no ECO edit, and 79.8 mW at TT (66.7 mW of it in
 the banks, an estimate) and 2.12% of static drop on VDD and 1.82% on VSS inside the block. Its timing
 model was within tolerance of the block on every arc at SS, TT and FF. Its mean insertion delay and the
 largest offset of a port register from it (``func``) are:
@@ -340,7 +341,7 @@ largest offset of a port register from it (``func``) are:
 ========  ======================  ==================================
 corner    mean ``clk`` arrival    largest port register offset
 ========  ======================  ==================================
-SS        311.4 ps                25.6 ps (limit 47.2 ps)
-TT        233.4 ps                16.9 ps
-FF        188.8 ps                12.2 ps
+SS        311.2 ps                25.7 ps (limit 47.2 ps)
+TT        233.2 ps                17.0 ps
+FF        188.7 ps                12.3 ps
 ========  ======================  ==================================

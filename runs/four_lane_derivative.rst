@@ -4,7 +4,8 @@ Four-lane derivative
 The derivative ``rigaudon_lta_l4`` is the frozen RTL at four lanes, built by release 1.2's flow into its
 own outline (specification, section "Four-lane derivative"). This record covers its first flow run, the
 fixes that followed, the first release build of both products, the port-register gates that followed it,
-and the release build of both products with them.
+the release build of both products with them, the port-hold reference that its port-hold step missed,
+and the second release build with that fixed.
 
 First run
 ---------
@@ -393,6 +394,143 @@ for ``rigaudon_lta`` (28 checks) and ``rigaudon_lta-eco`` (29), ``make eco-check
 2.75 ps, as recorded for release 1.1), the own checks 9 of 9 on the ECO's layout, and ``make
 views-check`` PASS on its views. The views of the flow's layout before the ECO failed with 22 misses, as
 in the runs record "Hand-off views".
+
+Port-hold reference
+-------------------
+
+On ``l4_final`` the flow's port-hold step had repaired ``rec_tready`` into ``rec_tvalid`` to its 11 ps
+target on the global-route estimate, and the routed layout read 1.67 ps at sign-off (``shift``, FF). The
+step's timing script (``flow/r12/scripts/corner_hold_timing.tcl``) and ``eco/port_timing.tcl``, which
+agrees with sign-off within 1 ps, were run on ``l4_final``'s own databases, one mode and one corner per
+session: its ``5_1_grt.odb`` on the global-route estimate, and its ``6_final.odb`` with its
+``6_final.spef``.
+
+- With the SPEF in place of the estimate, the step's script read 7.56 ps for that path where
+  ``eco/port_timing.tcl`` read 1.67 ps. The two scripts differ in one respect: the step read the SDC
+  before its parasitics, ``eco/port_timing.tcl`` after them.
+- The SDC's port delays refer to the register clock pin at the mean clock arrival, which its helper
+  measures as the SDC is read. Read before the parasitics, that mean is a tree's without wires. With the
+  SDC read after them, the step's script gave every port path the slack of ``eco/port_timing.tcl`` to
+  the hundredth of a picosecond.
+- The step's reference stood later than sign-off's on ``clk``, so that every input of ``clk`` read more
+  hold in the step than at sign-off, and every output less, by the same amount:
+
+  =============  =============================  ==========================
+  mode, corner   on the global-route estimate   on the routed layout
+  =============  =============================  ==========================
+  ``func``, FF   4.9 ps                         5.6 ps
+  ``shift``, FF  6.5 ps                         5.9 ps
+  ``func``, SS   10.9 ps                        11.7 ps
+  ``shift``, SS  11.1 ps                        12.7 ps
+  =============  =============================  ==========================
+
+  The ``csr_clk`` reference of the register port moved by 1.2 ps or less in ``func``.
+- With the reference right on both, the estimate itself was close: the global-route slack less the routed
+  slack of the 537 port endpoints under 40 ps at FF in ``func`` had a mean of -0.4 ps and a standard
+  deviation of 2.3 ps. Of the endpoints under 15 ps, the largest such gap was 5.0 ps (``rec_tready`` into
+  ``u_core.slice_full``), within the step's 9 ps margin.
+- On ``l4_final``'s ``5_1_grt.odb`` with the right reference, 67 port endpoints on 65 ports were under
+  the step's 11 ps target, the worst ``rec_tvalid`` at 6.19 ps (``shift``, FF).
+
+The step now reads the SDC after the estimate where ``HOLD_ESTIMATE_FIRST`` is set, which the
+derivative's configuration does (d718b12). Release 1.2 keeps the old order, so that its layout stays the
+released one; its port paths meet the floor at sign-off with no ECO edit.
+
+A trial, ``l4_hold_trial``, built the global-route stage onward again from ``l4_final``'s tree-stage
+database (byte for byte the one of the next release run) in a scratch clone with that change, and routed
+it on 4 threads. Its port-hold step took four rounds, as before, and 752 hold buffers (672 on
+``l4_final``). On its routed layout, with the step's script reading the SDC after the routed SPEF, the
+worst port path read +9.45 ps (``scan_in[5]``, ``shift``, FF) and ``rec_tready`` into ``rec_tvalid``
++10.37 ps. The global-route slack less the routed slack of port endpoints under 40 ps at FF had a mean
+of -0.4 ps and a standard deviation of 2.4 ps in ``func`` (521 endpoints), and 4.9 ps at most on an
+endpoint under 15 ps.
+
+The stage sessions of the flow read the SDC as they load the database, before any estimate, so their
+setup repair of port paths also refers to a mean without wires (about 11 ps later at SS on the
+derivative's layout). That makes the inputs' setup pessimistic and the outputs' optimistic in the flow;
+sign-off's setup of every port path passed on both products, and this was not measured further.
+
+Second release run
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran again from a clean checkout of e18c84f with an empty
+``build/``, from 20:43 to 22:37 on this machine, release 1.2 on 8 threads and the derivative on 6, side
+by side. Its exit status was 2 only because of release 1.2's known hold-buffer miss in ``make
+r12-check``. The run is ``l4_ref`` for the derivative. Its placement and tree-stage databases are
+``l4_final``'s, byte for byte; its port-hold step printed the same rounds as ``l4_hold_trial``.
+
+Release 1.2 came out as released again: its ``6_final.def`` is byte for byte the released one (SHA-256
+3b19d9ef...), so the changed port-hold script keeps release 1.2's order where ``HOLD_ESTIMATE_FIRST`` is
+unset, and its rows in ``runs/signoff.csv`` are unchanged.
+
+The derivative's ECO stage found no port path to mend:
+
+.. code-block:: text
+
+   plan: PASS 0 port buffers to move, 0 hold cells to add, 0 released nets to reroute
+   l4-eco: the plan holds no edit, so the flow's routed database is taken over unchanged
+   SIGNOFF PASS rigaudon_lta_l4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rigaudon_lta-r12: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   port_hold: PASS every port path has at least 2 ps of hold (worst 9.45 ps), every pin net within 3.4 fF, block slacks within 1 ps of sign-off
+   checks: 9 of 9 passed (rigaudon_lta_l4, layout .../rigaudon_lta_l4/eco/6_final.odb)
+   views-check: PASS
+
+===========================================  ==========================  ===========================
+figure (sign-off unless named)               ``l4_final``                ``l4_ref``
+===========================================  ==========================  ===========================
+setup, func, SS / TT / FF                    +33.8 / +119.1 / +162.9     +35.6 / +122.1 / +164.9
+setup, shift, SS / TT / FF                   +436.2 / +457.7 / +467.9    +435.6 / +457.4 / +467.8
+hold, func, SS / TT / FF                     +22.5 / +13.8 / +5.3        +22.7 / +14.0 / +5.9
+hold, shift, SS / TT / FF                    +21.8 / +13.8 / +5.0        +22.4 / +14.0 / +5.9
+port registers from the mean, func SS        25.6 ps (``counts[221]``)   25.7 ps (``counts[221]``)
+port registers from the mean, func TT / FF   16.9 / 12.2 ps              17.0 / 12.3 ps
+port registers from the mean, shift SS       49.5 ps (bar 500 ps)        49.8 ps (bar 500 ps)
+port hold before the ECO stage               +1.67 ps (``rec_tready``)   +9.45 ps (``scan_in[5]``, shift FF)
+port hold after it (``make l4-check``)       +5.02 ps, one hold cell     +9.45 ps, no edit
+``rec_tready`` into ``rec_tvalid``, FF       +1.67 ps (shift)            +10.37 ps (shift)
+largest pin net                              1.96 fF                     1.95 fF (``csr_wdata[5]``)
+static IR drop, VDD / VSS                    2.12 / 1.82%                2.12 / 1.82%
+RC correlation, signed mean M2 to M6         -2.6% to +0.9%              -3.7% to +1.0%
+stage margins (place, tree, grt)             +10.6, -1.4, -40.4 ps       +17.7, +7.7, -40.4 ps
+cell area                                    4,925.6 um2                 4,931.4 um2
+placed cells                                 32,163                      32,242
+utilization, start / routed                  54.2 / 62.7%                54.2 / 62.7%
+block power at TT                            79.8 mW                     79.8 mW
+leakage at TT                                1.078 mW                    1.078 mW
+clock-pin slew at TT                         37.6 ps                     38.2 ps
+SLVT share                                   0.14%                       0.14%
+timing model, worst arc (views-check)        -0.87 ps hold               -0.86 ps hold (``csr_bready``, SS)
+product-input budget margin at SS            +83.2 ps                    +85.4 ps
+===========================================  ==========================  ===========================
+
+The stage margins compare each stage's estimate with sign-off on the final layout, so the tree and
+placement figures moved with the routed result although those databases are the same; every one is
+within its 25 ps.
+
+Hold buffers by class and the logic power split at TT (``make l4-survey``) on ``l4_ref``, with release
+1.2 from the same run (its figures equal its release run's):
+
+====================================  =====================  =====================
+class                                 ``rigaudon_lta_l4``    ``rigaudon_lta``
+====================================  =====================  =====================
+scan hold buffers                     153                    157
+macro hold buffers                    60                     17
+port hold buffers                     691                    595
+functional hold buffers               1,323                  1,302
+all hold buffers                      2,227 (162.4 um2)      2,071 (150.9 um2)
+clock tree buffers, mW                4.572                  5.325
+clock gates, mW                       0.096                  0.110
+register clock pins, mW               3.589                  4.403
+registers less clock pins, mW         2.011                  2.442
+combinational logic, mW               2.290                  2.791
+hold buffers, mW                      0.447                  0.385
+port buffers, mW                      0.092                  0.090
+logic, mW                             13.096                 15.548
+banks, mW                             46.731                 58.437
+====================================  =====================  =====================
+
+The port-hold step added 80 buffers over ``l4_final`` (752 against 672), 75 of them in the port class
+and 5 in the scan class; the functional and macro classes are unchanged.
 
 Checks that take the product
 ----------------------------

@@ -67,6 +67,10 @@ l4_final                 placement   +104.2    0         not run    not run   no
 l4_final                 CTS         +62.9     0         -25.9      not run   not run   7,009 (61%)
 l4_final                 global rt   +40.2     0         not run    0         not run   7,207 (62%)
 l4_final                 GDS         +33.8     0         +6.0       0         0         7,256 (63%)
+l4_ref                   placement   +104.2    0         not run    not run   not run   6,802 (59%)
+l4_ref                   CTS         +62.9     0         -25.9      not run   not run   7,009 (61%)
+l4_ref                   global rt   +40.2     0         not run    0         not run   7,207 (62%)
+l4_ref                   GDS         +35.6     0         +5.9       0         0         7,261 (63%)
 =======================  ==========  ========  ========  =========  ========  ========  =============
 
 The second clock tree run was stopped during repair, and its figures are the repair's last line. Sign-off
@@ -112,5 +116,10 @@ FF). The same run rebuilt release 1.2 with the released ``6_final.def``. ``l4_ga
 row was not kept, and sign-off failed it only on the supply pins of the step's four buffers. ``l4_final``
 is the derivative's half of ``make signoff`` from a clean checkout of d96898b, with the port-gate step;
 its ECO stage added one hold cell (``rec_tready``), and sign-off passed it (+33.8 ps of setup, +5.0 ps of
-hold at FF). The same run again rebuilt release 1.2 with the released ``6_final.def``. The global-route rows give the
+hold at FF). The same run again rebuilt release 1.2 with the released ``6_final.def``. ``l4_ref`` is the
+derivative's half of ``make signoff`` from a clean checkout of e18c84f, whose port-hold step reads the
+SDC after its parasitic estimate (runs record "Four-lane derivative", "Port-hold reference"); its
+placement and tree-stage databases are ``l4_final``'s, its ECO stage found no port path to mend, and
+sign-off passed it (+35.6 ps of setup, +5.9 ps of hold at FF). The same run rebuilt release 1.2 with the
+released ``6_final.def`` once more. The global-route rows give the
 stage's setup after its repair, and the CTS rows the tree stage's hold before the global-route repair.

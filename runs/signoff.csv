@@ -47,16 +47,16 @@ rigaudon_lta-r12,timed_endpoints,36498
 rigaudon_lta-r12,wire_length_um,193456
 rigaudon_lta_l4,bench_products_per_kcycle,4000
 rigaudon_lta_l4,bench_records_per_kcycle,1000
-rigaudon_lta_l4,cell_area_um2,4925.63
+rigaudon_lta_l4,cell_area_um2,4931.39
 rigaudon_lta_l4,core_area_um2,11578.1
 rigaudon_lta_l4,die_area_um2,12515.5
 rigaudon_lta_l4,excepted_endpoints,8
 rigaudon_lta_l4,exceptions,5
-rigaudon_lta_l4,hold_slack_ns,0.005019
+rigaudon_lta_l4,hold_slack_ns,0.005925
 rigaudon_lta_l4,max_delays_ns,0.5
 rigaudon_lta_l4,period_ns,0.943
-rigaudon_lta_l4,power_mw,79.8024
-rigaudon_lta_l4,setup_slack_ns,0.033809
+rigaudon_lta_l4,power_mw,79.8275
+rigaudon_lta_l4,setup_slack_ns,0.035559
 rigaudon_lta_l4,synth_cells,29006
 rigaudon_lta_l4,timed_endpoints,33240
-rigaudon_lta_l4,wire_length_um,177841
+rigaudon_lta_l4,wire_length_um,178498

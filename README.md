@@ -17,57 +17,58 @@ The pictures are the routed layouts of the derivative (left, 95.1 x 131.6 um) an
 
 This is **release 1.3**. It adds the four-lane derivative, a wrapper of the frozen RTL at
 `NUM_LANES` = 4, built by release 1.2's flow into its own outline with its own grid, per-layer RC,
-margin record, a tree-stage step that brings its port-register clock gates toward the mean, and a
-post-route hold ECO stage (`flow/l4`), and it keeps release 1.2 as released.
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit d96898b with an empty `build/` built
-both products side by side (1 h 57 min) and gave **SIGNOFF PASS** for `signoff/rigaudon_lta_l4.toml`
+margin record, a tree-stage step that brings its port-register clock gates toward the mean, a port-hold
+step that reads the SDC after its parasitic estimate, and a post-route hold ECO stage (`flow/l4`), and it
+keeps release 1.2 as released.
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit e18c84f with an empty `build/` built
+both products side by side (1 h 54 min) and gave **SIGNOFF PASS** for `signoff/rigaudon_lta_l4.toml`
 (28 checks, goals 5 of 5) and for `signoff/rigaudon_lta_r12.toml` (28 checks, goals 9 of 9). The own
 checks give 9 of 9 on each. Release 1.2 rebuilt in that run has the released routed layout (the same
-`6_final.def`, byte for byte) and the same figures. One of the derivative's own targets is met only
-with its post-route ECO stage (port hold: one path at 1.67 ps before the stage's one hold cell, 5.02 ps
-after), and the two release 1.2 targets stay missed, all in `signoff/pending`, so neither product is
-signed off on them. `signoff run ... --release` at the release commit (8957a84, message "Release 1.3")
-on that run's build gives SIGNOFF PASS on both configurations (29 checks each, record 17 of 17 and 18
-of 18). An earlier release commit (2e657d5) built the derivative without the port-gate step;
-it missed the port-register goal (45.9 ps) and met port hold with no ECO edit (runs record "Four-lane
-derivative", "First release run"). See Status.
+`6_final.def`, byte for byte) and the same figures. Every target of the derivative is met with no ECO
+edit: its ECO stage found no port path to mend and took the flow's layout over unchanged (worst port
+hold +9.45 ps). The two release 1.2 targets stay missed, in `signoff/pending`, so release 1.2 is not
+signed off on them. Two earlier release commits stand in the history: 2e657d5 built the derivative
+without the port-gate step and missed the port-register goal (45.9 ps); 8957a84 met it and met port
+hold only with the ECO stage's one hold cell (1.67 ps before it), because the port-hold step had timed
+port paths against another reference than sign-off's (runs record "Four-lane derivative", "Port-hold
+reference"). See Status.
 Release 1.1 stays buildable with `make signoff-1.1` (rerun from a clean checkout of 8c9db76: SIGNOFF PASS
 for release 1.1 and its ECO, as recorded), and CI fails if a file that the release 1.1 or 1.2 build
 reads differs from its release.
 
 ## Targets and results
 
-The figures are from the release run of `make signoff` from a clean checkout of d96898b (runs record
-"Four-lane derivative", "Release run"). Release 1.2's are the same as in its own release run (runs record "Power and area
+The figures are from the release run of `make signoff` from a clean checkout of e18c84f (runs record
+"Four-lane derivative", "Second release run", run `l4_ref`). Release 1.2's are the same as in its own release run (runs record "Power and area
 recovery"). Release 1.1's figures stay in the runs record "Boundary ECO".
 
 | target | limit | `rigaudon_lta_l4` (1.3) | `rigaudon_lta` (1.2) | from |
 |---|---|---|---|---|
-| setup at SS, 943 ps | slack >= 0; goal +21.9 ps | +33.8 ps | +38.0 ps | sign-off `slack`, `goals` |
-| hold, every corner and mode | slack >= 0 | +5.0 ps (FF), +21.8 ps at SS | +7.0 ps (FF), +16.5 ps at SS | sign-off `slack` |
-| hold of every port path, SS and FF, both modes, no ECO | 2 ps | **+1.67 ps** (`rec_tready`, `shift`, FF) on the flow's layout; +5.02 ps after the ECO stage's one hold cell | +8.39 ps (`prod_weight[5]`, `shift`, FF) | `make l4-check`, `make r12-check` |
-| pin net of every signal port | 3.4 fF | 1.96 fF (`csr_wdata[5]`) | 2.26 fF (`csr_wdata[27]`) | `make l4-check`, `make r12-check` |
-| hold buffers | 1.2: goal 1,919 and 140 um2 | 2,147, 156.5 um2 (no goal) | **2,071, 150.9 um2** | `checks/hold_buffers.py`, `flow/reports/hold_buffer_classes.tcl` |
-| cell area | 1.2: goal below 5,408.5 um2 | 4,925.6 um2 | 5,313.3 um2 | sign-off `goals` |
+| setup at SS, 943 ps | slack >= 0; goal +21.9 ps | +35.6 ps | +38.0 ps | sign-off `slack`, `goals` |
+| hold, every corner and mode | slack >= 0 | +5.9 ps (FF), +22.4 ps at SS | +7.0 ps (FF), +16.5 ps at SS | sign-off `slack` |
+| hold of every port path, SS and FF, both modes, no ECO | 2 ps | +9.45 ps (`scan_in[5]`, `shift`, FF), no ECO edit | +8.39 ps (`prod_weight[5]`, `shift`, FF) | `make l4-check`, `make r12-check` |
+| pin net of every signal port | 3.4 fF | 1.95 fF (`csr_wdata[5]`) | 2.26 fF (`csr_wdata[27]`) | `make l4-check`, `make r12-check` |
+| hold buffers | 1.2: goal 1,919 and 140 um2 | 2,227, 162.4 um2 (no goal) | **2,071, 150.9 um2** | `checks/hold_buffers.py`, `flow/reports/hold_buffer_classes.tcl` |
+| cell area | 1.2: goal below 5,408.5 um2 | 4,931.4 um2 | 5,313.3 um2 | sign-off `goals` |
 | block power at TT | estimate | 79.8 mW, 66.7 mW of it in the banks | 98.98 mW, 83.4 mW in the banks | sign-off `power` |
-| logic power at TT (less the banks) | 1.2: goal 15.59 mW | 13.07 mW | 15.55 mW | sign-off `power` |
+| logic power at TT (less the banks) | 1.2: goal 15.59 mW | 13.10 mW | 15.55 mW | sign-off `power` |
 | leakage at TT | 1.2: goal below 1.356 mW | 1.078 mW | 1.339 mW | sign-off `power` |
 | SLVT share | 32% of instances; 1.2: goal 5.6% | 0.14% | 0.16% | `checks/vt_mix.py` |
 | gated transfers of 1.1's hold buffers over 5 ps at FF | 1.2: goal none | not measured | **188 of 1,249** | `flow/r12/scripts/gate_skew.tcl` |
-| timing model against the block | 2 ps, or 3% pessimistic | every arc within at SS, TT and FF (worst hold -0.87 ps, `csr_rready`); product-input budget margin +83.2 ps at SS | every arc within (worst hold -0.85 ps) | `make l4-views-check`, `make views-check` |
-| scan shift at 10 ns | slack >= 0 | setup +436.2 ps | +437.5 ps | sign-off `slack` |
+| timing model against the block | 2 ps, or 3% pessimistic | every arc within at SS, TT and FF (worst hold -0.86 ps, `csr_bready`); product-input budget margin +85.4 ps at SS | every arc within (worst hold -0.85 ps) | `make l4-views-check`, `make views-check` |
+| scan shift at 10 ns | slack >= 0 | setup +435.6 ps | +437.5 ps | sign-off `slack` |
 | static IR drop, each bank 2.5 mW | 3% per rail | 2.12% VDD, 1.82% VSS | 2.53% | sign-off `ir`, bumps on a 40 um pitch |
 | DRC, LVS, routing | no marker | 0 beyond the stock rules, LVS clean, routing clean | same | sign-off `drc`, `lvs`, `routing` |
-| clock-pin slew at TT | 60 ps | 37.6 ps | 35.9 ps | sign-off `clocks` |
-| port registers from the mean | 47.2 ps; goal 40 ps | 25.6 ps at SS (`counts[221]`, `func`) | 34.6 ps at SS | sign-off `clocks` |
+| clock-pin slew at TT | 60 ps | 38.2 ps | 35.9 ps | sign-off `clocks` |
+| port registers from the mean | 47.2 ps; goal 40 ps | 25.7 ps at SS (`counts[221]`, `func`) | 34.6 ps at SS | sign-off `clocks` |
 | products per 1,000 cycles | at least 4,000 | 4,000 | 5,000 | bench `test=workload` |
 | records per 1,000 cycles | at least 1,000 | 1,000 | 1,000 | bench `test=workload` |
 | coverage | 90% lines and branches | 99.6% lines, 99.4% branches | same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | same | sign-off `mutants` |
 | die area | 1.3: goal at most 12,516 um2; 1.2: at most 14,250 um2 | 12,516 um2 (95.1 x 131.6 um) | 14,222 um2 (101.4 x 140.3 um) | sign-off `goals` |
 | starting utilization | 54% | 54.2% (62.7% routed) | 54.1% (62.1% routed) | `checks/utilization.py` |
-| RC correlation, M2 to M7 | 10% mean error | -2.6% to +0.9% signed mean on M2 to M6 (M7 under 50 nets), after the refit on its first run | -2.2% to +2.7% signed mean on M2 to M6 | `checks/rc_correlation.py` |
-| stage margins | 25 ps mean optimism | placement +10.6, tree -1.4, global route -40.4 ps | placement +5.5, tree +11.2, global route -39.5 ps | `checks/stage_margins.py` |
+| RC correlation, M2 to M7 | 10% mean error | -3.7% to +1.0% signed mean on M2 to M6 (M7 under 50 nets), after the refit on its first run | -2.2% to +2.7% signed mean on M2 to M6 | `checks/rc_correlation.py` |
+| stage margins | 25 ps mean optimism | placement +17.7, tree +7.7, global route -40.4 ps | placement +5.5, tree +11.2, global route -39.5 ps | `checks/stage_margins.py` |
 | sum written after acceptance | at most 6 cycles | 5 cycles, proved on the lane | same | `formal/lta_lane` |
 
 ## Status
@@ -77,34 +78,34 @@ forward select per field) and the four-lane wrapper, the lane proof, the testben
 mutants at four and five lanes, synthesis with clock gating, the floorplan by rule at both lane counts,
 scan stitched by clock gate, the clock tree, routing, GDS, every check of the sign-off command on both
 products, the power and area goals of release 1.2, the port-register goal on both products, port hold
-of every port path on both (with no ECO edit on release 1.2, with the ECO stage's one hold cell on the
-derivative) and the pin-net bound on both, the stage margins, the own checks 9 of 9 on the derivative
+of every port path on both with no ECO edit, and the pin-net bound on both, the stage margins, the own checks 9 of 9 on the derivative
 and 9 of 9 on release 1.2, and the hand-off views of both products.
 
 Open, and known weaknesses:
 
-- Port hold with no ECO on the derivative (pending): on the flow's routed layout one port path,
-  `rec_tready` into `rec_tvalid`, reads +1.67 ps at FF in `shift` (+1.92 ps in `func`), under the 2 ps
-  floor. The flow's port-hold step had repaired it to its 11 ps target on the global-route estimate,
-  which read about 9 ps optimistic for it. The post-route ECO stage adds one hold cell and takes it to
-  +5.02 ps. One attempt so far (the flow's own step). The earlier build without the port-gate step met
-  this target (+6.78 ps, no edit) and missed the port-register goal (45.9 ps).
-- Port registers on the derivative: 25.6 ps from the mean at SS in `func`, read from sign-off's
+- Port-hold reference on release 1.2: its port-hold step reads the SDC before its parasitic estimate,
+  so that it times port paths against a reference register that stood about 6 ps later at FF than
+  sign-off's on the derivative. Release 1.2 keeps that order so that its layout stays the released one,
+  and meets the 2 ps floor at sign-off (+8.39 ps). The flow's stage sessions read the SDC the same way
+  for their setup repair; sign-off's port setup passes on both products, and this was not measured
+  further.
+- Port registers on the derivative: 25.7 ps from the mean at SS in `func`, read from sign-off's
   `port_skew/func/SS/clk` item. `u_core.counts[221]` sits behind a gate that has no delay chain of the
   tree builder ahead of it, so the port-gate step leaves it at +21 ps on the tree stage's estimate.
-  Sign-off's figure `port_skew_ns` is 49.5 ps, from `shift`, where the scan enable makes every register
+  Sign-off's figure `port_skew_ns` is 49.8 ps, from `shift`, where the scan enable makes every register
   a port register against a 500 ps bar; release 1.2 reads 34.6 ps and 43.6 ps the same way.
 - Hold buffers on release 1.2 (pending): 2,071 and 150.9 um2 against the goal of 1,919 and 140 um2, after
   four attempts. About 480 sit on the 206 product inputs, which need about 20 ps each at FF under the
   SDC's 8 ps hold uncertainty, and much of the functional remainder is launched by the `csr_clk` branch
   or the product input gate, which the plan leaves out of balancing. The derivative has no hold-buffer
-  goal and carries 2,147 (156.5 um2).
+  goal and carries 2,227 (162.4 um2).
 - Gated transfers on release 1.2 (pending): 188 of the 1,249 transfers that carried release 1.1's
   functional hold buffers still see more than 5 ps of capture-late skew at FF, against the goal of none.
   The derivative was not measured.
-- The derivative's post-route ECO stage ran one edit through its make recipe in the release run (one
-  hold cell, one conflict round, no conflict). A second conflict round, with a held net rerouted, was
-  run only by hand on the derivative's first run.
+- The derivative's post-route ECO stage found nothing to mend in the release run and took the flow's
+  layout over unchanged. Its edit path ran through its make recipe once, in the previous release build
+  (one hold cell, one conflict round, no conflict); a second conflict round, with a held net rerouted,
+  was run only by hand on the derivative's first run.
 - The derivative's static IR drop rests on its doubled M7, M8 and M9 straps; with the bump array centred
   on its die it takes two bump columns per rail. A different bump alignment on the chip needs the feed
   table made again (`feed_points.py --shift`) and the `ir` check run again.
