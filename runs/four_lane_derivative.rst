@@ -532,6 +532,18 @@ banks, mW                             46.731                 58.437
 The port-hold step added 80 buffers over ``l4_final`` (752 against 672), 75 of them in the port class
 and 5 in the scan class; the functional and macro classes are unchanged.
 
+At the release commit (13ac3d2, "Release 1.3") ``signoff run ... --release`` on the same build gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS rigaudon_lta_l4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rigaudon_lta-r12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record 17 of 17 and 18 of 18. ``.ci/run`` on a fresh clone of that commit, with an empty home
+folder, gave ``16 passed, 0 failed`` in 9 minutes. A first try of it with the whole environment emptied
+failed ``csr_unit`` on its own guard (``FLOW_HOME must point at the flow installation``), since that
+variable comes with the machine.
+
 Checks that take the product
 ----------------------------
 

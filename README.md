@@ -31,7 +31,9 @@ signed off on them. Two earlier release commits stand in the history: 2e657d5 bu
 without the port-gate step and missed the port-register goal (45.9 ps); 8957a84 met it and met port
 hold only with the ECO stage's one hold cell (1.67 ps before it), because the port-hold step had timed
 port paths against another reference than sign-off's (runs record "Four-lane derivative", "Port-hold
-reference"). See Status.
+reference"). `signoff run ... --release` at the release commit (13ac3d2, message "Release 1.3") on that
+run's build gives SIGNOFF PASS on both configurations (29 checks each, record 17 of 17 and 18 of 18).
+See Status.
 Release 1.1 stays buildable with `make signoff-1.1` (rerun from a clean checkout of 8c9db76: SIGNOFF PASS
 for release 1.1 and its ECO, as recorded), and CI fails if a file that the release 1.1 or 1.2 build
 reads differs from its release.
