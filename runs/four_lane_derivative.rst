@@ -408,8 +408,8 @@ session: its ``5_1_grt.odb`` on the global-route estimate, and its ``6_final.odb
 - With the SPEF in place of the estimate, the step's script read 7.56 ps for that path where
   ``eco/port_timing.tcl`` read 1.67 ps. The two scripts differ in one respect: the step read the SDC
   before its parasitics, ``eco/port_timing.tcl`` after them.
-- The SDC's port delays refer to the register clock pin at the mean clock arrival, which its helper
-  measures as the SDC is read. Read before the parasitics, that mean is a tree's without wires. With the
+- The SDC's port delays refer to the register clock pin at the mean clock arrival, which the SDC
+  measures as it is read. Read before the parasitics, that mean is a tree's without wires. With the
   SDC read after them, the step's script gave every port path the slack of ``eco/port_timing.tcl`` to
   the hundredth of a picosecond.
 - The step's reference stood later than sign-off's on ``clk``, so that every input of ``clk`` read more
