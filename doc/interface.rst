@@ -393,12 +393,20 @@ A short integration is counted in ``SHORT_INTEGRATIONS``. If the dump of the int
 already ended, the swap is made as for a legal tag. If that dump has not ended, its banks are still busy.
 The slot that carries the new tag is then held in the lane's input register, the slot taken at the next
 edge is held in its skid register, and ``prod_ready`` stays low until the dump ends. Both held slots are
-then added in order, and no product is lost or doubled. Their beats are written later than six cycles
+then added in order, and no product is lost or doubled. They are judged by the lane enables in force at
+their acceptance, whatever the setting at their release. Their beats are written later than six cycles
 after acceptance. This is the only case in which the latency exceeds six cycles.
 
 The new integration starts when its held swap slot enters the bank, not when it was taken. Its length,
 for the next short-integration test and for the overrun hold, is therefore counted as if its swap slot
-had been taken one cycle before the ``clk`` edge at which ``prod_ready`` rises at the end of the hold.
+had been taken one cycle before the ``clk`` edge at which ``prod_ready`` rises at the end of the hold (or
+would rise, were it not held low for another reason such as ``ENABLE`` 0). ``INTEGRATIONS``,
+``INTEGRATION``, ``STATUS.PARITY`` and ``STATUS.DUMP`` also take the edge one cycle before that rise as
+the swap slot, while the event edge of ``SHORT_INTEGRATIONS`` is the slot that carried the tag.
+``STATUS.DUMP`` therefore reads 0 for one cycle between the two dumps.
+
+A tag change in the skid slot ends a short integration of one slot. It is held in its turn once the
+first held slot has entered the bank, and ``prod_ready`` is high for one slot between the two holds.
 
 Overrun hold
 ------------
@@ -442,7 +450,7 @@ are not zero is unmapped. Bits not listed read 0 and ignore writes.
      - ``INT_LENGTH``
      - rw
      - 1,024
-     - shortest legal integration in ``clk`` cycles, at least 1,024
+     - bits 31:0, shortest legal integration in ``clk`` cycles, at least 1,024
    * - 0x08
      - ``STATUS``
      - ro
@@ -500,9 +508,13 @@ are not zero is unmapped. Bits not listed read 0 and ignore writes.
      - 0
      - transferred records with the saturation flag
 
-``STATUS.DUMP`` is high from the swap slot until the old banks have all been read and cleared, which can
-be before the last record leaves. ``STATUS.PARITY`` is the parity of the integration in progress (0 before
-the first slot). ``INTEGRATION`` is reset by the core reset and is not touched by ``COUNTER_CLEAR``.
+``STATUS.DUMP`` rises, and ``INTEGRATION`` and ``STATUS.PARITY`` change, at the ``clk`` edge after the
+swap slot. ``STATUS.DUMP`` falls once the old banks have all been read and cleared, which can be before
+the last record leaves. ``STATUS.PARITY`` is the parity of the integration in progress (0 before the first
+slot). ``INTEGRATION`` is reset by the core reset and is not touched by ``COUNTER_CLEAR``.
+
+A read returns ``STATUS`` and ``INTEGRATION`` as they stood after the ``clk`` edge before its acceptance
+edge.
 
 Counters
 ~~~~~~~~
@@ -519,11 +531,11 @@ counter adds every event of a cycle, so ``FIELD_ERRORS`` can add up to L in one 
 - Loads and clears act at the first csr edge after the write's acceptance edge.
 
 Each event has an *event edge*, the ``clk`` edge at which it is seen at the port: the acceptance edge of a
-beat (``PRODUCTS``, ``FIELD_ERRORS``), the swap slot (``INTEGRATIONS``, ``SHORT_INTEGRATIONS``), the
-transfer edge of a record (``RECORDS``, ``ZERO_COUNT_RECORDS``, ``SATURATED_RECORDS``) and the end of each
-hold cycle (``OVERRUN_CYCLES``). A field error of a slot held by a short integration has its event edge
-when the slot is released. An event is counted within three ``clk`` edges after its event edge, which
-gives these windows:
+beat (``PRODUCTS``, ``FIELD_ERRORS``), the swap slot (``INTEGRATIONS``, ``SHORT_INTEGRATIONS``, and see
+`Short integrations`_ for a held swap), the transfer edge of a record (``RECORDS``,
+``ZERO_COUNT_RECORDS``, ``SATURATED_RECORDS``) and the end of each hold cycle (``OVERRUN_CYCLES``). A
+field error of a slot held by a short integration has its event edge when the slot is released. An event
+is counted within three ``clk`` edges after its event edge, which gives these windows:
 
 - A read accepted at csr edge X returns every event up to edge X-4 and none from edge X on.
 - After a load or clear accepted at csr edge A, the counter holds the written value plus every event from
@@ -593,7 +605,12 @@ edge.
   under the old setting and beats accepted four or more cycles after it under the new one. A beat in
   between is treated wholly under one of them.
 - ``INT_LENGTH`` changed: the new value applies to the integration in progress, both to the short
-  integration test and to the overrun hold.
+  integration test and to the overrun hold. A tag change taken at the write's acceptance edge or in the
+  four cycles after it is judged by either value. A value whose overrun-hold edge (see `Overrun hold`_)
+  the integration has already passed starts the hold at once if the previous dump still runs. A tag
+  change taken before ``prod_ready`` falls is then held as in `Short integrations`_, but counted in
+  ``SHORT_INTEGRATIONS`` only if it is short by the value that judged it. A raised value ends the overrun
+  hold until its new edge.
 
 Where requests meet
 -------------------
@@ -616,7 +633,8 @@ Where requests meet
      - The dump reads and clears the old banks while the new integration writes the other banks, with no
        stall. The next swap into the old banks is taken only after the dump has ended.
    * - a tag change while the previous dump runs
-     - illegal short integration, held as described in `Short integrations`_
+     - illegal short integration, held as described in `Short integrations`_ (for a lowered ``INT_LENGTH``
+       see `Register effects`_)
    * - a register write during an integration
      - as in `Register effects`_
    * - an AXI4-Lite read and write in the same cycle, any addresses
@@ -710,8 +728,10 @@ including every cycle of a transfer between the two clocks, since every such tra
 synchronous path with no handshake of its own.
 
 After reset every control output is known: ``prod_ready``, ``rec_tvalid``, ``rec_tlast``,
-``csr_bvalid``, ``csr_rvalid``, the ready outputs and ``scan_out`` are low, ``csr_bresp`` and
-``csr_rresp`` are OKAY, and ``csr_clk_phase`` follows `Clocks`_. The data outputs ``rec_tdata`` and
+``csr_bvalid``, ``csr_rvalid`` and the ready outputs are low, ``csr_bresp`` and ``csr_rresp`` are OKAY,
+and ``csr_clk_phase`` follows `Clocks`_. Each ``scan_out`` is known after reset, at the inverse of the
+reset value of its chain's last flop, which can be either level. In functional operation it follows that
+flop (the RTL ties it low until the chains are stitched). The data outputs ``rec_tdata`` and
 ``csr_rdata`` are defined only while their own valid is high.
 
 Scan
