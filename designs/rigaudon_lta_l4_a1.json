@@ -53,6 +53,7 @@
       "+test=empty_integration",
       "+test=counters",
       "+test=disabled_lane",
+      "+test=held_lane_enable",
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -91,6 +91,13 @@ Lane pipeline
      -
      - sum written
 
+The input register takes each slot from the port, or from the skid register at the end of a
+short-integration hold. The lane's enable (``CONTROL.LANE_ENABLE[i]``) is taken with the slot into the
+input or skid register, and the skid's copy moves with the slot into the input register. The lane check
+judges a beat by that copy as it leaves the input register. The beat issues to the bank when the copy is
+set and the lane field matches, and a set copy with a differing field gives a field error. A slot held
+by a short integration is therefore judged by the enable in force at its acceptance.
+
 The read register keeps the 218 ps macro read out of the accumulate loop. The loop runs from the
 accumulate register through a 4:1 AND-OR select into the 24-bit adders, the saturation and the 16-bit
 count adder, and back. The select is decoded one cycle early from registered compares of address, bank

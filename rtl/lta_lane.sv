@@ -41,9 +41,12 @@ module lta_lane
   // SKID REGISTER
   // The valid pin is stored like a data pin, and a separate flop with reset
   // records that the register holds an accepted slot. This keeps every port
-  // pin one mux away from its flop.
+  // pin one mux away from its flop. The lane enable is taken with the slot, so
+  // a slot held until the end of a short integration is judged by the enable
+  // in force when it was accepted.
   logic                    skid_valid;
   logic                    skid_live;
+  logic                    skid_enable;
   logic                    skid_port_valid;
   logic [PRODUCT_BITS-1:0] skid_re;
   logic [PRODUCT_BITS-1:0] skid_im;
@@ -61,6 +64,7 @@ module lta_lane
 
   always_ff @(posedge clk) begin
     if (load_skid) begin
+      skid_enable     <= lane_enable;
       skid_port_valid <= prod_valid;
       skid_re         <= prod_re;
       skid_im         <= prod_im;
@@ -74,6 +78,7 @@ module lta_lane
   // INPUT REGISTER (S1)
   logic                    input_valid;
   logic                    input_live;
+  logic                    input_enable;
   logic                    input_port_valid;
   logic [PRODUCT_BITS-1:0] input_re;
   logic [PRODUCT_BITS-1:0] input_im;
@@ -91,6 +96,7 @@ module lta_lane
 
   always_ff @(posedge clk) begin
     if (load_input) begin
+      input_enable     <= from_skid ? skid_enable : lane_enable;
       input_port_valid <= from_skid ? skid_valid : prod_valid;
       input_re         <= from_skid ? skid_re : prod_re;
       input_im         <= from_skid ? skid_im : prod_im;
@@ -108,13 +114,13 @@ module lta_lane
 
   assign field_match = input_addr[ADDR_BITS-1:CELL_BITS] == LANE_FIELD;
   assign input_cell  = input_addr[CELL_BITS-1:0];
-  assign issue_go    = issue & input_valid & lane_enable & field_match;
+  assign issue_go    = issue & input_valid & input_enable & field_match;
 
   always_ff @(posedge clk) begin
     if (rst)
       field_error <= 1'b0;
     else
-      field_error <= issue & input_valid & lane_enable & ~field_match;
+      field_error <= issue & input_valid & input_enable & ~field_match;
   end
 
   // FETCH STAGE (S2)
