@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 
 RTL := $(if $(RTL_FILES),$(RTL_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-.PHONY: platform synth floorplan place cts grt route final signoff-1.1 checks ci-flow floorplan-check flow-check cell-counts \
+.PHONY: platform synth floorplan place cts grt route final checks ci-flow floorplan-check flow-check cell-counts \
   count-3 count-4 count-5 image clean-flow FORCE
 FORCE:
 
@@ -127,47 +127,43 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sig
 	@cat $(REPORTS)/6_final_timing.rpt
 
 # SIGN-OFF
-# Release 1.4 carries release 1.2 and revisions A0 and A1 of the four-lane
-# derivative. Release 1.2 and the derivative's A0 are built side by side,
-# each at its own pinned thread count, and A1 is made on A0's layout once
-# A0 is signed off. Each product's steps are sign-off, target checks, own
-# checks, the views' read-back, the picture and the survey. Every step runs,
-# and a target fails if any of its steps fails. SIGNOFF_ARGS=--record renews
-# the products' rows of runs/signoff.csv.
+# The five-lane block (release 1.2's flow), the four-lane derivative and the
+# derivative's revision A0 are built side by side, each at its own pinned
+# thread count, and A1 is made on A0's layout once A0 is signed off. Each
+# product's steps are sign-off, target checks, own checks, the views'
+# read-back, the picture and the survey. Every step runs, and a target fails
+# if any of its steps fails. SIGNOFF_ARGS=--record renews the products' rows
+# of runs/signoff.csv.
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-r12 r12-signoff-steps signoff-1.3
-# The two products run as two make processes, not under -j, because a
-# flow stage's sub-make would take jobs from a shared job server and run the
+.PHONY: signoff signoff-r12 r12-signoff-steps
+# The products run as separate make processes, not under -j, because a flow
+# stage's sub-make would take jobs from a shared job server and run the
 # steps of one stage side by side. Each writes its log under build/.
 signoff:
 	@mkdir -p $(BUILD)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-r12 > $(BUILD)/signoff_r12.log 2>&1 & r12=$$!; \
+	$(MAKE) --no-print-directory signoff-l4 > $(BUILD)/signoff_l4.log 2>&1 & l4=$$!; \
 	{ a0=0; $(MAKE) --no-print-directory signoff-l4a0 || a0=1; \
 	  $(MAKE) --no-print-directory signoff-l4a1 && exit $$a0; } > $(BUILD)/signoff_l4a.log 2>&1 & l4a=$$!; \
 	wait $$r12 || status=1; \
+	wait $$l4 || status=1; \
 	wait $$l4a || status=1; \
-	tail -n 40 $(BUILD)/signoff_r12.log $(BUILD)/signoff_l4a.log; \
+	tail -n 40 $(BUILD)/signoff_r12.log $(BUILD)/signoff_l4.log $(BUILD)/signoff_l4a.log; \
 	exit $$status
-
-# Release 1.3's derivative, with no spares, built and signed off as
-# released
-signoff-1.3:
-	$(MAKE) --no-print-directory signoff-l4
 
 signoff-r12: r12-final
 	$(MAKE) --no-print-directory r12-signoff-steps
 
-# Release 1.0 and its boundary ECO (release 1.1), built and signed off as
-# released, with the ECO's port check, own checks, views and survey.
-signoff-1.1: final eco
+r12-signoff-steps: platform
 	status=0; \
-	signoff run signoff/rigaudon_lta.toml --out $(BUILD)/signoff/rigaudon_lta || status=1; \
-	signoff run signoff/rigaudon_lta_eco.toml --out $(BUILD)/signoff/rigaudon_lta-eco $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-check || status=1; \
-	FLOW_VARIANT=eco checks/run_all.sh || status=1; \
-	$(MAKE) --no-print-directory views-check VIEW_RESULTS=$(ECO_RESULTS) VIEWS=$(BUILD)/views_1.1 || status=1; \
-	$(MAKE) --no-print-directory eco-survey VIEWS=$(BUILD)/views_1.1 || status=1; \
+	signoff run signoff/rigaudon_lta_r12.toml -j $(R12_THREADS) --out $(R12_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory r12-check || status=1; \
+	FLOW_VARIANT=r12 checks/run_all.sh || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory r12-image || status=1; \
+	$(MAKE) --no-print-directory survey SURVEY_ODB=$(R12_RESULTS)/6_final.odb SURVEY_STAGES=$(R12_RESULTS) \
+	  SURVEY_SIGNOFF=$(R12_SIGNOFF) SURVEY_FLOW_CONFIG=$(R12_CONFIG) SURVEY_PLATFORM=$(R12_PLATFORM_DIR) || status=1; \
 	exit $$status
 
 checks: r12-final
@@ -209,7 +205,7 @@ $(foreach lanes,3 4 5,$(eval count-$(lanes): ; $$(MAKE) --no-print-directory syn
 clean-flow:
 	rm -rf $(WORK_HOME)
 
-# BOUNDARY ECO
+# PORT TIMING
 include eco/eco.mk
 
 # RELEASE 1.2

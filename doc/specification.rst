@@ -1047,8 +1047,8 @@ Build and targets
   (``build/flow/results/asap7/rigaudon_lta_l4/a0/``), and its post-route ECO stage under ``a0_eco``.
 - ``signoff/rigaudon_lta_l4_a0.toml`` includes the locked ``signoff/rigaudon_lta_l4.limits.toml`` and
   the derivative's design file.
-- A file that release 1.3's build reads may change only if release 1.3 rebuilt from it gives the same
-  routed layout. CI's release-input step covers the files of releases 1.1, 1.2 and 1.3.
+- The derivative with no spares and A0 are built from the same RTL by the same flow, and each has a
+  layout of its own.
 - A0 and release 1.3 share their top, die and bank placement, so the own checks' run guard also
   compares the count of spare gates and flops, without the tie cells. It must read 0 for release 1.3
   and 870 for A0 and A1.

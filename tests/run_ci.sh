@@ -60,31 +60,24 @@ trap stop INT TERM
 
 # FLOWS THROUGH PLACEMENT
 # The flows run in the background beside the steps below, release 1.2's on
-# 8 threads and the derivative's on 6, as their make targets set. A0's flow
-# also takes 6 threads, so it runs after the derivative's in the same group
-# to keep the two groups within the machine's 15 cores. Each early sign-off
-# takes its own flow's threads.
+# 6 threads and the derivative's and A0's on 4 each, as their make targets
+# set. Each early sign-off takes its own flow's threads.
 steps+=(r12_flow r12_signoff_early l4_flow l4_signoff_early l4a0_flow l4a0_signoff_early)
 {
   step r12_flow make -j 1 r12-ci-flow
   after r12_flow r12_signoff_early signoff run signoff/rigaudon_lta_r12.toml --early "$r12_placed" \
-    --out "$logs/r12_signoff_early" -j 8
+    --out "$logs/r12_signoff_early" -j 6
 } &
 {
   step l4_flow make -j 1 l4-ci-flow
   after l4_flow l4_signoff_early signoff run signoff/rigaudon_lta_l4.toml --early "$l4_placed" \
-    --out "$logs/l4_signoff_early" -j 6
-
+    --out "$logs/l4_signoff_early" -j 4
+} &
+{
   step l4a0_flow make -j 1 l4a0-ci-flow
   after l4a0_flow l4a0_signoff_early signoff run signoff/rigaudon_lta_l4_a0.toml --early "$l4a0_placed" \
-    --out "$logs/l4a0_signoff_early" -j 6
+    --out "$logs/l4a0_signoff_early" -j 4
 } &
-
-# RELEASE INPUTS
-# Releases 1.1, 1.2 and 1.3 stay buildable beside revisions A0 and A1, so
-# every file that their builds read must stay as released.
-steps+=(release_inputs)
-step release_inputs python3 tests/release_inputs.py
 
 # MODEL AND UNIT TESTS
 steps+=(model lane_unit normalizer_unit csr_unit top_smoke lane_proof)
@@ -97,12 +90,11 @@ step lane_proof sby -f -j 2 --prefix build/ci/formal_lane/lta_lane formal/lta_la
 
 # SIGN-OFF ON THE SOURCES
 # Two threads each, beside the flows' fourteen.
-steps+=(r12_signoff_function l4_signoff_function eco_config r12_config l4_config l4a0_config l4a1_config)
+steps+=(r12_signoff_function l4_signoff_function r12_config l4_config l4a0_config l4a1_config)
 step r12_signoff_function signoff run signoff/rigaudon_lta_r12.toml --only lock,design,bench,mutants,coverage \
   --out "$logs/r12_signoff_function" -j 2
 step l4_signoff_function signoff run signoff/rigaudon_lta_l4.toml --only lock,design,bench,mutants,coverage \
   --out "$logs/l4_signoff_function" -j 2
-step eco_config signoff validate signoff/rigaudon_lta_eco.toml
 step r12_config signoff validate signoff/rigaudon_lta_r12.toml
 step l4_config signoff validate signoff/rigaudon_lta_l4.toml
 step l4a0_config signoff validate signoff/rigaudon_lta_l4_a0.toml

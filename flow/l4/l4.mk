@@ -2,7 +2,7 @@
 # rigaudon_lta_l4 is built by the release 1.2 flow into its own results and
 # platform folders, with its own margin record. It runs on fewer threads so
 # that both products can be built side by side.
-L4_THREADS := 6
+L4_THREADS := 4
 L4_TOP := rigaudon_lta_l4
 L4_LANES := 4
 

@@ -4,7 +4,7 @@
 # post-route ECO), platform folder and margin record, on the derivative's
 # thread count. The layout holds 870 spare gates and flops (specification,
 # section "Spare cells").
-L4A0_THREADS := 6
+L4A0_THREADS := 4
 L4A0_TOP := rigaudon_lta_l4
 L4A0_LANES := 4
 

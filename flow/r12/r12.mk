@@ -5,8 +5,10 @@
 R12_BASE_CONFIG := flow/r12/config.mk
 R12_SCRIPTS := flow/r12/scripts
 
+R12_THREADS := 6
+
 include flow/product.mk
-$(eval $(call product_flow,r12,R12,flow/r12/config.mk,rigaudon_lta,r12,$(NUM_CORES),design.json,flow/r12/stage_margins.toml,$(NUM_LANES)))
+$(eval $(call product_flow,r12,R12,flow/r12/config.mk,rigaudon_lta,r12,$(R12_THREADS),design.json,flow/r12/stage_margins.toml,$(NUM_LANES)))
 
 # CHECKS OF THE RECOVERY TARGETS
 # Port hold at SS and FF in both modes, each timed in a session of its own,
