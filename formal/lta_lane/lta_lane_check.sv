@@ -89,8 +89,10 @@ module lta_lane_check
 
   // REFERENCE SKID AND INPUT REGISTERS
   // Age counts edges since acceptance and saturates at 7. A beat is late once
-  // it has waited in either register.
+  // it has waited in either register. The lane enable is kept with the slot,
+  // so a held slot is judged by the enable at its acceptance.
   logic                    ref_skid_valid = 1'b0;
+  logic                    ref_skid_enable;
   logic [PRODUCT_BITS-1:0] ref_skid_re;
   logic [PRODUCT_BITS-1:0] ref_skid_im;
   logic [WEIGHT_BITS-1:0]  ref_skid_weight;
@@ -98,6 +100,7 @@ module lta_lane_check
   logic [2:0]              ref_skid_age;
 
   logic                    ref_input_valid = 1'b0;
+  logic                    ref_input_enable;
   logic [PRODUCT_BITS-1:0] ref_input_re;
   logic [PRODUCT_BITS-1:0] ref_input_im;
   logic [WEIGHT_BITS-1:0]  ref_input_weight;
@@ -114,6 +117,7 @@ module lta_lane_check
       ref_skid_valid <= 1'b0;
 
     if (load_skid) begin
+      ref_skid_enable <= lane_enable;
       ref_skid_re     <= prod_re;
       ref_skid_im     <= prod_im;
       ref_skid_weight <= prod_weight;
@@ -133,6 +137,7 @@ module lta_lane_check
       ref_input_valid <= 1'b0;
 
     if (load_input && from_skid) begin
+      ref_input_enable <= ref_skid_enable;
       ref_input_re     <= ref_skid_re;
       ref_input_im     <= ref_skid_im;
       ref_input_weight <= ref_skid_weight;
@@ -140,6 +145,7 @@ module lta_lane_check
       ref_input_age    <= ref_skid_age == 3'd7 ? 3'd7 : ref_skid_age + 3'd1;
       ref_input_late   <= 1'b1;
     end else if (load_input) begin
+      ref_input_enable <= lane_enable;
       ref_input_re     <= prod_re;
       ref_input_im     <= prod_im;
       ref_input_weight <= prod_weight;
@@ -162,7 +168,7 @@ module lta_lane_check
 
   assign ref_input_cell = ref_input_addr[CELL_BITS-1:0];
   assign lane_match     = int'(ref_input_addr[ADDR_BITS-1:CELL_BITS]) == LANE_INDEX;
-  assign issues         = !rst && issue && ref_input_valid && lane_enable && lane_match;
+  assign issues         = !rst && issue && ref_input_valid && ref_input_enable && lane_match;
   assign issues_watched = issues && issue_bank == watch_bank && ref_input_cell == watch_cell;
 
   // REFERENCE PIPELINE OF EVERY BEAT
@@ -279,7 +285,7 @@ module lta_lane_check
     drain_check[2]  <= drain_check[1];
     drain_expect[1] <= ref_word;
     drain_expect[2] <= drain_expect[1];
-    field_expect    <= !rst && issue && ref_input_valid && lane_enable && !lane_match;
+    field_expect    <= !rst && issue && ref_input_valid && ref_input_enable && !lane_match;
   end
 
   // PROPERTIES
@@ -312,11 +318,11 @@ module lta_lane_check
       assert (dut.skid_valid == ref_skid_valid);
       assert (dut.input_valid == ref_input_valid);
       if (ref_skid_valid)
-        assert ({dut.skid_re, dut.skid_im, dut.skid_weight, dut.skid_addr}
-                == {ref_skid_re, ref_skid_im, ref_skid_weight, ref_skid_addr});
+        assert ({dut.skid_enable, dut.skid_re, dut.skid_im, dut.skid_weight, dut.skid_addr}
+                == {ref_skid_enable, ref_skid_re, ref_skid_im, ref_skid_weight, ref_skid_addr});
       if (ref_input_valid) begin
-        assert ({dut.input_re, dut.input_im, dut.input_weight, dut.input_addr}
-                == {ref_input_re, ref_input_im, ref_input_weight, ref_input_addr});
+        assert ({dut.input_enable, dut.input_re, dut.input_im, dut.input_weight, dut.input_addr}
+                == {ref_input_enable, ref_input_re, ref_input_im, ref_input_weight, ref_input_addr});
         if (!ref_input_late)
           assert (ref_input_age == 3'd1);
       end
@@ -339,7 +345,8 @@ module lta_lane_check
   // REACHABILITY
   // Gaps between watched beats of one to four cycles exercise each forward
   // source and the bank read. A bank change between two beats of one cell is
-  // the swap case.
+  // the swap case. A held slot that issues after the enable has changed is the
+  // case of a short integration.
   logic [2:0] watched_gap = 3'd7;
   logic       last_issue_bank;
   logic       last_issued = 1'b0;
@@ -364,6 +371,7 @@ module lta_lane_check
       cover (lands && stage_sum[3][15:0] == COUNT_MAX);
       cover (drain_check[2] && drain_expect[2] != '0);
       cover (field_error);
+      cover (issue && ref_input_valid && ref_input_late && ref_input_enable != lane_enable);
     end
   end
 

@@ -49,6 +49,7 @@ module lta_lane_tb;
   // MODEL
   typedef struct packed {
     logic                    valid;
+    logic                    enable;  // lane enable at acceptance
     logic [PRODUCT_BITS-1:0] re;
     logic [PRODUCT_BITS-1:0] im;
     logic [WEIGHT_BITS-1:0]  weight;
@@ -83,10 +84,10 @@ module lta_lane_tb;
     logic  error_due;
     beat_t port_beat;
 
-    port_beat = '{prod_valid & accept, prod_re, prod_im, prod_weight, prod_addr};
+    port_beat = '{prod_valid & accept, lane_enable, prod_re, prod_im, prod_weight, prod_addr};
     error_due = 1'b0;
 
-    if (issue && held_input.valid && lane_enable) begin
+    if (issue && held_input.valid && held_input.enable) begin
       if (int'(held_input.addr[ADDR_BITS-1:CELL_BITS]) == LANE_INDEX)
         model[issue_bank][held_input.addr[CELL_BITS-1:0]] =
           accumulate(model[issue_bank][held_input.addr[CELL_BITS-1:0]], held_input);
@@ -163,6 +164,37 @@ module lta_lane_tb;
       random_beat(cells);
     else
       idle(1);
+  endtask
+
+  // Two slots held in the input and skid registers, as behind a running
+  // dump, with the lane enable changed before they issue. Each slot keeps
+  // the enable that it was accepted with.
+  task automatic held_pair(int index, int input_lane, int skid_lane, logic hold_enable);
+    stream(1'b1, index, 300, -200, 7, input_lane);
+
+    prod_valid  = 1'b1;
+    prod_re     = PRODUCT_BITS'(-50);
+    prod_im     = PRODUCT_BITS'(80);
+    prod_weight = WEIGHT_BITS'(3);
+    prod_addr   = {LANE_BITS'(skid_lane), CELL_BITS'(index + 1)};
+    issue       = 1'b0;
+    load_input  = 1'b0;
+    load_skid   = 1'b1;
+    tick();
+
+    accept      = 1'b0;
+    load_skid   = 1'b0;
+    lane_enable = hold_enable;
+    repeat (6) begin
+      prod_valid = ~prod_valid;
+      tick();
+    end
+
+    issue      = 1'b1;
+    load_input = 1'b1;
+    from_skid  = 1'b1;
+    tick();
+    stream(1'b0, 0);
   endtask
 
   // Drain and clear one bank, with or without beats streaming into the
@@ -259,6 +291,21 @@ module lta_lane_tb;
     from_skid = 1'b1;
     tick();
     idle(4);
+
+    // HELD SLOTS WITH AN ENABLE CHANGE
+    for (int accepted = 0; accepted < 2; accepted++) begin
+      for (int error_in_skid = 0; error_in_skid < 2; error_in_skid++) begin
+        lane_enable = 1'(accepted);
+        idle(1);
+        if (error_in_skid == 1)
+          held_pair(40 + 4 * accepted, LANE_INDEX, (LANE_INDEX + 1) % NUM_LANES, ~lane_enable);
+        else
+          held_pair(42 + 4 * accepted, (LANE_INDEX + 3) % NUM_LANES, LANE_INDEX, ~lane_enable);
+        idle(4);
+      end
+    end
+    lane_enable = 1'b1;
+    idle(1);
 
     // SATURATION
     repeat (4400)
