@@ -17,6 +17,10 @@ A1_THREADS := $(L4A0_THREADS)
 
 $(eval $(call product_signoff,l4a1,A1,l4a1,rigaudon_lta_l4_a1,870))
 
+# A1's design names the patched copies, and its sign-off reads the patched
+# RTL's own synthesis as the equivalence reference.
+signoff-l4a1: l4a1-source l4a1ref-synth
+
 # LEF AGAINST A0
 # A metal-only change keeps the block's abstract, so A1's LEF must equal
 # A0's but for the header that names the run.
