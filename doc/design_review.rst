@@ -264,7 +264,8 @@ test that covers it.
      - Release 1.2 has its own configuration, hooks, margin file and platform folder in ``flow/r12``.
        Release 1.1's inputs stay as released, and a CI step fails when one differs.
      - CI step ``release_inputs`` (``base_inputs`` up to release 1.2); ``make signoff-1.1`` builds release
-       1.1 with its ECO
+       1.1 with its ECO. Both are outside the build and CI from 1787206 on, since the lane-enable fix
+       changes the RTL of every release, and they run at 1772475.
      - passes: the CI step on every landing of this release; ``make signoff-1.1`` in a clean checkout of 106b54e gave SIGNOFF PASS for release 1.0 (29 checks) and its ECO (30 checks), ``make eco-check`` and the own checks 9 of 9, and ``make views-check`` on release 1.1's views
 
 Four-lane derivative plan
@@ -307,8 +308,8 @@ that covers it. The results are from the release run of release 1.3 (runs record
      - The step checks the files that the builds of releases 1.1 and 1.2 read (their RTL list,
        constraints, flow configuration, kit set-up, synthesis and hook scripts) against their releases. A
        changed file still fails, and the step is seen to fail once on a changed file.
-     - CI step ``release_inputs`` (``tests/release_inputs.py``) on every landing, and its failing case
-       recorded once
+     - CI step ``release_inputs`` (``tests/release_inputs.py``) on every landing up to 1772475, and its
+       failing case recorded once
      - passed: the step fails on a changed release file and passes with unrelated files added (runs record "Four-lane derivative")
    * - D3
      - medium
@@ -422,8 +423,8 @@ the rebuild of release 1.3 from that commit (runs record "Spare cells").
      - A0 and its ECO stage have their own variants (``a0`` and ``a0_eco``). A file that release 1.3
        reads may change only if release 1.3 rebuilt from it gives the same routed layout. The run guard
        also compares the count of spare gates and flops (0 for release 1.3, 870 for A0 and A1).
-     - CI's release-input step for releases 1.1, 1.2 and 1.3; the run guard seen to fail on release
-       1.3's database given as A0; release 1.3 rebuilt with its released layout
+     - CI's release-input step for releases 1.1, 1.2 and 1.3 up to 1772475; the run guard seen to fail
+       on release 1.3's database given as A0; release 1.3 rebuilt with its released layout
      - passed: release inputs of 1.1, 1.2 and 1.3 in CI; the guard failed on release 1.3's databases
        given 870 spares; release 1.3 rebuilt from 654d949 to the released ``6_final.def``
 

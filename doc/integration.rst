@@ -6,7 +6,8 @@ five lanes it holds ten SRAM banks and about 31,000 synthesized cells in an outl
 than wide, with a locked die area of at most 14,250 um\ :sup:`2`. It takes products from the slice's
 cross-multiply array on the west edge, sends records east on AXI4-Stream and is configured over
 AXI4-Lite on the south edge. What is seen at the ports and registers is defined in the Rigaudon-LTA
-interface note. The die measures 101.364 x 140.310 um (14,222 um\ :sup:`2`) in the final sign-off run.
+interface note. The die measures 101.144 x 140.002 um (14,160 um\ :sup:`2`) on run ``r12_held`` (runs
+record "Held slots and lane enables").
 
 Pins
 ----
@@ -22,8 +23,8 @@ south  99    AXI4-Lite ``csr_*`` (8-bit addresses, 32-bit data) and ``csr_clk_ph
 top    2     ``VDD`` and ``VSS``, the M9 straps of the block's mesh
 =====  ====  ==========================================================================================
 
-Every switching port meets a buffer near its pin, with at most 3.4 fF on the net between them (2.26 fF
-at most in release 1.2). Signals
+Every switching port meets a buffer near its pin, with at most 3.4 fF on the net between them (2.19 fF
+at most on ``r12_held``). Signals
 use M1 to M7, and M8 and M9 carry only the block's power mesh. The abstract blocks every layer from M1 to
 M9 over the whole outline, so the chip routes no signal across the block.
 
@@ -35,14 +36,14 @@ shift (``shift``), with 28 ps of setup and 8 ps of hold uncertainty in both mode
 tree behind a BUFx12 just inside the pin. The chip balances the pin as a sink whose insertion delay is the
 clock tree path of the Liberty model, so that the block's registers and the chip's neighbouring
 registers are clocked together. The mean insertion delay and the largest offset of a port register from
-it are, in the final sign-off run:
+it are, on ``r12_held``:
 
 ========  ======================  ==================================
 corner    mean ``clk`` arrival    largest port register offset
 ========  ======================  ==================================
-SS        315.1 ps                44.4 ps (limit 47.2 ps)
-TT        235.5 ps                32.7 ps
-FF        190.2 ps                26.3 ps
+SS        284.9 ps                32.3 ps (limit 47.2 ps)
+TT        213.9 ps                23.4 ps
+FF        173.5 ps                18.9 ps
 ========  ======================  ==================================
 
 The register clock ``csr_clk`` is made inside the block and does not leave it. A phase flop on ``clk``
@@ -290,8 +291,8 @@ Four-lane derivative
 ``rigaudon_lta_l4`` is the same block at four lanes, with eight SRAM banks, handed over as a hard block
 of its own. Its LEF macro and its Liberty cell are both named ``rigaudon_lta_l4``. Its views are those of
 the table under "Views and corners", named after its top, and ``make l4-views`` writes them into the
-derivative's own views folder (``build/views_l4/``) from its routed database. Its die measures 95.12 x
-131.57 um (12,516 um\ :sup:`2`), 1.4 times taller than wide.
+derivative's own views folder (``build/views_l4/``) from its routed database. Its die measures 95.06 x
+131.48 um (12,499 um\ :sup:`2`), 1.4 times taller than wide.
 
 =====  ====  ==========================================================================================
 edge   pins  ports
@@ -327,23 +328,23 @@ cell address (``prod_addr`` lane)   10 bits, lane in 9:7                9 bits, 
 ``STATUS`` bits 11:8                5                                   4
 ``PRODUCTS[i]``                     0x20 to 0x30                        0x20 to 0x2C, 0x30 answers SLVERR
 west pins                           207                                 162
-die                                 101.364 x 140.310 um                95.12 x 131.57 um
+die                                 101.144 x 140.002 um                95.06 x 131.48 um
 bumps per rail, VDD and VSS         12 and 8                            8 and 8
 ==================================  ==================================  ==================================
 
-In the release run of release 1.3 (runs record "Four-lane derivative", "Second release run", run
-``l4_ref``) the derivative signed off at +35.6 ps of setup at SS and +5.9 ps of hold at FF, with every
-port path at +9.45 ps of hold or more and no ECO edit, and 79.8 mW at TT (66.7 mW of it in
-the banks, an estimate) and 2.12% of static drop on VDD and 1.82% on VSS inside the block. Its timing
+On run ``l4_held`` (runs record "Held slots and lane enables") the derivative signed off at +34.7 ps of
+setup at SS and +4.9 ps of hold at FF, with every port path at +5.44 ps of hold or more and no ECO edit,
+and 79.7 mW at TT (66.7 mW of it in the banks, an estimate) and 2.07% on VDD and 1.89% on VSS of static drop inside the
+block. Its timing
 model was within tolerance of the block on every arc at SS, TT and FF. Its mean insertion delay and the
 largest offset of a port register from it (``func``) are:
 
 ========  ======================  ==================================
 corner    mean ``clk`` arrival    largest port register offset
 ========  ======================  ==================================
-SS        311.2 ps                25.7 ps (limit 47.2 ps)
-TT        233.2 ps                17.0 ps
-FF        188.7 ps                12.3 ps
+SS        302.0 ps                21.0 ps (limit 47.2 ps)
+TT        226.0 ps                15.4 ps
+FF        182.6 ps                12.4 ps
 ========  ======================  ==================================
 
 Revisions A0 and A1 of the derivative
@@ -358,7 +359,7 @@ SDC or power feed. A1's LEF equals A0's.
 ==========  ======================================================  =========================================
 revision    function                                                masks
 ==========  ======================================================  =========================================
-A0          as release 1.3: a zero-count record has +0 in its       all masks
+A0          as the derivative: a zero-count record has +0 in its    all masks
             real and imaginary fields
 A1          a zero-count record has the quiet NaN ``0x7FC00000``    M1 to M5 and V1 to V4 may differ from A0;
             in both fields; the flag (bit 90) and the counters are  the base layers, V5, and M6 to M9 with V6
@@ -372,5 +373,5 @@ One that averages the fields without the flag gets NaN from A1 where A0 gave 0 (
 
 A0's views are written by ``make l4a0-views`` into ``build/views_l4a0/`` and A1's by ``make l4a1-views``
 into ``build/views_l4a1/``, with the same file names as the derivative's. The spare gates' open outputs
-appear in the SPEF as drivers without parasitics. The spare flops are in the scan chains, which hold 799
+appear in the SPEF as drivers without parasitics. The spare flops are in the scan chains, which hold 800
 flops each in both revisions, so the chip's scan patterns must be made from the revision's own netlist.

@@ -656,6 +656,11 @@ are missed and stand in the pending list:
 - 188 of the 1,249 transfers of release 1.1's functional hold buffers with more than 5 ps of capture-late
   skew at FF (716 on release 1.1), 158 of them launched by the two branches left out of balancing.
 
+The five-lane layout made by the same flow from the lane that takes its enable with the slot (runs record
+"Held slots and lane enables", run ``r12_held``) meets every limit but misses four goals, which stand in
+the pending list: 15.665 mW of logic power and 99.11 mW in all, 2,355 hold buffers (171.7 um2), and 255 of
+1,248 of those transfers over 5 ps. The power survey puts the whole power excess in the hold buffers.
+
 Four-lane derivative
 --------------------
 

@@ -76,6 +76,19 @@ l4a0_run1                CTS         +56.6     0         -28.7      not run   no
 l4a0_run1                global rt   +40.5     0         not run    0         not run   7,335 (63%)
 l4a0_run1                GDS         +33.3     0         +5.6       0         0         7,389 (64%)
 l4a1_stage               metal ECO   +33.3     0         +5.6       not run   0         7,389 (64%)
+r12_held                 placement   +100.7    0         not run    not run   not run   7,731 (59%)
+r12_held                 CTS         +62.8     0         -25.3      not run   not run   7,948 (60%)
+r12_held                 global rt   +41.0     0         not run    0         not run   8,160 (62%)
+r12_held                 GDS         +32.4     0         +6.0       0         0         8,221 (62%)
+l4_held                  placement   +111.0    0         not run    not run   not run   6,795 (59%)
+l4_held                  CTS         +62.8     0         -24.3      not run   not run   6,994 (60%)
+l4_held                  global rt   +40.6     0         not run    0         not run   7,180 (62%)
+l4_held                  GDS         +34.7     0         +4.9       0         0         7,235 (63%)
+l4a0_held                placement   +107.4    0         not run    not run   not run   6,918 (60%)
+l4a0_held                CTS         +63.3     0         -56.3      not run   not run   7,126 (62%)
+l4a0_held                global rt   +40.4     0         not run    0         not run   7,305 (63%)
+l4a0_held                GDS         +37.5     0         +5.5       0         0         7,363 (64%)
+l4a1_held                metal ECO   +37.5     0         +5.5       not run   0         7,363 (64%)
 =======================  ==========  ========  ========  =========  ========  ========  =============
 
 The second clock tree run was stopped during repair, and its figures are the repair's last line. Sign-off
@@ -132,3 +145,8 @@ it (+33.3 ps of setup, +5.6 ps of hold at FF). ``l4a1_stage`` is revision A1, ma
 database in metal alone by ``make l4a1`` (sources 0b928a0); its row gives sign-off's figures, and its DRC
 is the route script's count of markers on the 62 touched nets. The global-route rows give the
 stage's setup after its repair, and the CTS rows the tree stage's hold before the global-route repair.
+``r12_held``, ``l4_held`` and ``l4a0_held`` are the five-lane block, the derivative and A0 laid out again
+from the lane that takes its enable with the slot (sources 0938c4c, 6, 4 and 4 threads side by side, runs
+record "Held slots and lane enables"); their GDS rows give sign-off's figures, and the two ECO stages
+found no port path to mend. ``l4a1_held`` is A1's metal-only stage on ``l4a0_held``, with sign-off's
+figures and the route script's count of markers on the 61 touched nets.

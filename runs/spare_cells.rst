@@ -26,7 +26,9 @@ The floorplan's supply rules are kept in the database, but ``global_connect`` sk
 already ``dont_touch`` (ODB-0383), so the step now connects the supplies first and sets ``dont_touch``
 after. The run was stopped at its clock-tree stage and started again from placement.
 
-The placed layout, with the spare gates, flops and ties drawn in magenta (``make l4a0-placed-image``):
+The placed layout, with the spare gates, flops and ties drawn in magenta (``make l4a0-placed-image``).
+The picture files of this record now hold the layouts of the runs in the record "Held slots and lane
+enables" (``l4a0_held`` and A1's stage on it), which ``make signoff`` wrote over ``l4a0_run1``'s:
 
 .. image:: placed_l4a0.png
    :width: 45%
