@@ -1,7 +1,6 @@
 # RELEASE 1.2 FLOW
-# Release 1.2 is built from the same RTL with its own flow configuration,
-# hook scripts, stage margins and platform folder, so that every input of
-# the release 1.1 build stays as it was released.
+# The five-lane block is built by release 1.2's own flow configuration,
+# hook scripts, stage margins and platform folder.
 R12_BASE_CONFIG := flow/r12/config.mk
 R12_SCRIPTS := flow/r12/scripts
 
