@@ -39,9 +39,10 @@ release commit for them.
 - `signoff/rigaudon_lta_l4_a1.toml`: **SIGNOFF PASS**, 30 checks, goals 5 of 5: `frozen` 13 of 13 (no cell added, removed, resized or moved, and the base layers, V5 and M6 to M9 as A0's), `equiv` 6 of 6 against the patched RTL, and A0's record output planted in the patched copy fails the bench.
 - `signoff/rigaudon_lta_r12.toml`: **SIGNOFF OPEN**, 27 checks passed and `goals` open on release 1.2's two power goals, which stand in `signoff/pending`.
 
-Every limit of the requirements is met on all four layouts. On the five-lane layout three of release
-1.2's recovery goals are missed, the power goals, the hold buffers and the gated transfers, and they
-stand in `signoff/pending`. See Status.
+Every limit of the requirements is met on all four layouts, but for the RC correlation of A1, which the
+own check can't measure there (pending). On the five-lane layout three of release 1.2's recovery goals
+are missed, the power goals, the hold buffers and the gated transfers, and they stand in
+`signoff/pending`. See Status.
 
 ## Targets and results
 
@@ -100,7 +101,8 @@ Revisions A0 and A1 beside the derivative with no spares, from sign-off unless n
 Closed: the specification and reference model, the RTL at five lanes with the four-lane wrapper and the
 lane enable taken with the slot, the lane proof, the testbench with coverage and mutants at four and five
 lanes, synthesis with clock gating, the floorplan by rule at both lane counts, scan stitched by clock
-gate, the clock tree, routing, GDS, every limit of the requirements on all four layouts, the derivative's
+gate, the clock tree, routing, GDS, every limit of the requirements on all four layouts (A1's RC correlation
+aside), the derivative's
 goals with no ECO edit on the derivative and on A0, port hold of every port path and the pin-net bound on
 every layout, and the hand-off views.
 
