@@ -194,7 +194,8 @@ register of the list (``g_lane[4].u_lane.accumulate_valid``) being mapped to ano
 new netlist and not found.
 
 CI on 753d2a9 (a fresh clone with an empty ``HOME`` and ``.ci/run``, on this machine while the sign-off
-steps ran beside it) gave ``21 passed, 0 failed`` in about 15 minutes.
+steps ran beside it) gave ``21 passed, 0 failed`` in about 15 minutes, and on 2213e3e, with the machine
+otherwise idle, ``21 passed, 0 failed`` in about 11 minutes.
 
 Not run: ``make signoff`` as a whole from a clean checkout, the slack of A1's 18 changed paths, and the
 hold-buffer trace on the five-lane block. Release 1.0's flow and release 1.1's ECO were not built.
