@@ -141,8 +141,8 @@ combinationally in its stall logic, so its 613 ps cover that logic and the wire 
 placed against the west edge. Inside, every product input goes into its port flop and ``prod_ready``
 comes from a flop at the pin, and sign-off holds every port register within 5% of the period (47.2 ps) of
 the mean clock arrival. ``make views-check`` compares each budget with the model at SS, and the worst
-margins on release 1.2 are +122.1 ps for the product inputs (``prod_weight[17]``), +111.1 ps for
-``prod_ready``, +153.7 ps for ``rec_tready`` and +257.8 ps for the record outputs (``rec_tdata[90]``).
+margins on ``r12_held`` are +93.7 ps for the product inputs (``prod_im[39]``), +122.0 ps for
+``prod_ready``, +128.3 ps for ``rec_tready`` and +295.4 ps for the record outputs (``rec_tdata[91]``).
 
 Scan
 ----
@@ -157,7 +157,8 @@ handed-over netlist carries the stitched chains.
 
 The stitch writes ``scan_chains.txt`` among the flow's reports, one line per chain: the word ``chain``,
 its index, its length and its flop names in shift order from ``scan_in``. ``make views-check`` traces
-every chain of the handed-over netlist from its input to its output and counts its flops. In the final sign-off run the chains hold 857, 857, 858, 857, 857, 858, 857 and 858 flops, 6,859 in all.
+every chain of the handed-over netlist from its input to its output and counts its flops. On ``r12_held``
+the chains hold 858, 859, 858, 859, 859, 858, 859 and 859 flops, 6,869 in all.
 
 ``SDFH`` has only a ``QN`` output, so every link inverts the shifted data. A bit taken in at ``scan_in``
 leaves ``scan_out`` after as many shift cycles as the chain has flops, inverted when that count plus the
@@ -181,8 +182,8 @@ and carries no unknown into the chip. Its level is the inverse of that flop's re
 ``QN``, and can be either. ``python3 checks/scan_flush/run.py --netlist NETLIST`` simulates a flush through
 every chain of a netlist. It reports each chain's length, its link inverters and whether the pattern
 arrives after exactly that many shift cycles, and it fails unless a passing chain runs through a clock
-gate whose functional enable is low. In the start-up check on the final run's placed netlist every scan output is known from the third cycle
-after both resets. The check does not report which level each one takes.
+gate whose functional enable is low. In the start-up check on the placed netlist of ``r12_held`` every
+scan output is known from the third cycle after both resets. The check does not report which level each one takes.
 
 Power
 -----
@@ -203,19 +204,19 @@ and the sign-off ``ir`` check is run again.
 The static IR-drop limit is 3% per rail, 21 mV of the 0.70 V supply at the TT power corner. It is the
 block's own share, counted from the bump points on M9 down to the cells. The drop in the package, the
 bumps and the chip's supply network above M9 adds to it and must fit in the chip's own share. Inside the
-block the drop in the final sign-off run is 2.51% (17.5 mV) on VDD, worst at ``g_lane[4].u_lane.u_pong``,
-and 2.54% (17.8 mV) on VSS, worst at ``g_lane[3].u_lane.u_pong``.
+block the drop in the sign-off of ``r12_held`` is 2.56% (17.9 mV) on VDD, worst at
+``g_lane[1].u_lane.u_pong``, and 2.55% (17.8 mV) on VSS, worst at ``g_lane[3].u_lane.u_pong``.
 
 Sign-off counts each bank at its view's own clock-pin power plus the 2.5 mW that the locked limits add,
-about 8.3 mW a bank (runs record "Recorded sign-off run"), where the specification takes a bank as
+about 8.3 mW a bank (83.44 mW for the ten banks on ``r12_held``), where the specification takes a bank as
 2.5 mW. The bank view is a typical-only model, so the bank power and every figure built on it, the block
-power and the IR drop among them, are estimates. The block takes 99.0 mW at TT on the testbench's workload in release 1.2's sign-off, 83.4 mW of it in
-the banks.
+power and the IR drop among them, are estimates. The block takes 99.1 mW at TT on the testbench's
+workload in the sign-off of ``r12_held``, 83.4 mW of it in the banks.
 
 Views and corners
 -----------------
 
-The views are those of release 1.2, written from its routed database
+The views are those of layout ``r12_held``, written from its routed database
 (``build/flow/results/asap7/rigaudon_lta/r12``). ``make views`` writes them into ``build/views/``, and with
 ``VIEW_RESULTS`` set to the results folder of a finished run it takes them from that run and rebuilds
 nothing. Each view's header names the run and the script that wrote it. ``make views-check`` reads every
@@ -245,19 +246,20 @@ The cell libraries are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0
 each model is written in a session with only its corner's libraries loaded. The kit has one set of
 extraction rules, so each corner's SPEF is the same file. Sign-off times both modes at all three corners
 with 5% OCV on cells and nets. The kit set-up scripts, the sign-off configuration and the RC correlation
-and stage-margin records are handed over with the views. The worst slacks of release 1.2, from its
-sign-off in the run of ``make signoff`` from a clean checkout of cdeaff5, are:
+and stage-margin records are handed over with the views. The worst slacks of ``r12_held``, from its
+sign-off (runs record "Held slots and lane enables"), are:
 
 ======  ===========  ==========  ===========  ==========
 corner  func setup   func hold   shift setup  shift hold
 ======  ===========  ==========  ===========  ==========
-SS      +38.0 ps     +16.9 ps    +437.5 ps    +16.5 ps
-TT      +150.0 ps    +14.6 ps    +458.0 ps    +12.6 ps
-FF      +187.2 ps    +7.0 ps     +468.0 ps    +7.0 ps
+SS      +32.4 ps     +20.6 ps    +433.2 ps    +20.6 ps
+TT      +127.0 ps    +11.6 ps    +455.1 ps    +11.6 ps
+FF      +165.7 ps    +6.0 ps     +465.6 ps    +6.0 ps
 ======  ===========  ==========  ===========  ==========
 
 Every path from or to a port has at least 2 ps of hold at SS and FF in both modes. The thinnest is
-``prod_weight[5]`` into its port register, +8.39 ps in ``shift`` at FF.
+``rec_tready`` into the record slice's ``slice_full`` register, +12.01 ps in ``shift`` at FF
+(``make r12-check``).
 
 Limits of the models
 --------------------
@@ -277,13 +279,11 @@ Limits of the models
 - The SDC was written at SS, and its port delays refer to register clock pins inside the block chosen at
   that corner. It serves with the netlist, not with the Liberty model alone.
 - The banks have no layout in the kit, so the GDS holds them as empty cells.
-- In the SPEF only drivers with an open output are left without parasitics, and release 1.2's clock
-  tree has none. ``make views-check`` fails on any other.
+- In the SPEF only drivers with an open output may be left without parasitics, and on ``r12_held``
+  no driver is. ``make views-check`` fails on any other.
 - The IR drop and the power rest on the estimated bank power above.
 - The model lumps each pin net onto the cell that drives it. ``make views-check`` finds every arc within
-  its tolerance at SS, TT and FF on release 1.2, the two pin nets over 3.4 fF included (runs record
-  "Power and area recovery"). Release 1.0's model was outside it at ``csr_araddr[6:0]`` and must not be
-  used.
+  its tolerance at SS, TT and FF on ``r12_held``, whose pin nets carry at most 2.19 fF.
 
 Four-lane derivative
 --------------------
@@ -313,8 +313,8 @@ instance.
 
 The power feed follows the same bump array (40 um lattice per rail, VSS offset by half a pitch, 16 um
 pads, centred on the die). On this die it gives 8 VDD and 8 VSS bumps. The derivative's mesh has a second
-set of M7, M8 and M9 straps halfway between release 1.2's (M8 and M9 straps 8.1 um apart per rail), and
-the ``[power]`` table of its sign-off configuration holds 48 feed points per rail, made by
+set of M7, M8 and M9 straps halfway between the five-lane block's (M8 and M9 straps 8.1 um apart per
+rail), and the ``[power]`` table of its sign-off configuration holds 48 feed points per rail, made by
 ``flow/power/feed_points.py`` from its own floorplan.
 
 At its boundary the derivative differs from the five-lane block in these points.

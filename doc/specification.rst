@@ -426,22 +426,22 @@ The counts come from the flow's own synthesis (clock gates inferred, before scan
 and the planned size of the block is corrected to about 31,000 synthesized cells and ten banks. The
 sign-off file keeps the specification's cell bound of 96,000, which the count is well inside.
 
-Measured on the final sign-off run (``make signoff`` from a clean checkout of sources f0b2c56, runs record
-"Final sign-off run"):
+Measured on the delivered layout ``r12_held`` (runs record "Held slots and lane enables"; sign-off, and
+the flow's reports and own checks of that run):
 
 ================================  ==========================================================
-figure                            final run
+figure                            ``r12_held``
 ================================  ==========================================================
-synthesized cells                 31,414 (29,703 logic cells, 6,859 flops, 85 clock gates)
-die                               101.364 x 140.310 um, 14,222 um\ :sup:`2` (goal at most 14,250)
-core                              97.308 x 136.080 um, 13,242 um\ :sup:`2`
-arrangement                       three rows of lane blocks (two, one, two), channels 18.9 um
-placed cells                      36,714, of which 3,838 hold buffers
-cell area                         5,408 um\ :sup:`2` of cells and 2,809 um\ :sup:`2` of banks
-utilization                       54.1% at the start, 62.8% routed
-scan chains                       8, of 857 or 858 flops
-routed signal wire                195 mm, M2 to M7
-power at TT on the workload       99.8 mW, 83.4 mW of it in the banks (estimate)
+synthesized cells                 31,037 (29,399 logic cells, 6,869 flops, 85 clock gates)
+die                               101.144 x 140.002 um, 14,160 um\ :sup:`2` (goal at most 14,250)
+core                              97.092 x 135.810 um, 13,186 um\ :sup:`2`
+arrangement                       three rows of lane blocks (two, one, two), channels 19.01 um
+placed cells                      34,689, of which 2,355 hold buffers
+cell area                         5,311 um\ :sup:`2` of cells and 2,809 um\ :sup:`2` of banks
+utilization                       54.1% at the start, 62.3% routed
+scan chains                       8, of 858 or 859 flops
+routed signal wire                194 mm, M2 to M7
+power at TT on the workload       99.1 mW, 83.4 mW of it in the banks (estimate)
 ================================  ==========================================================
 
 Throughput
@@ -643,23 +643,19 @@ Plan
 Results
 ~~~~~~~
 
-On the clean run of release 1.2 (runs record "Power and area recovery", run ``r12_final``) sign-off gives
-SIGNOFF PASS with every goal above that it can measure: +38.0 ps of setup at SS, +7.0 ps of hold at FF,
-5,313.3 um2 of cells, 15.55 mW of logic power (5.3% below release 1.1), 98.98 mW in all and 1.339 mW of
-leakage. The SLVT share is 0.16%, every port path has at least 8.39 ps of hold, the largest pin net is
-2.26 fF, the port registers sit at most 34.6 ps from the mean, and the stage-margin check passes. Two goals
-are missed and stand in the pending list:
+The delivered five-lane layout ``r12_held`` (runs record "Held slots and lane enables"), made by this
+flow from the lane that takes its enable with the slot, meets every limit and gives SIGNOFF OPEN on two of
+the goals above. Sign-off reads +32.4 ps of setup at SS, +6.0 ps of hold at FF, 5,311.1 um2 of cells and
+1.339 mW of leakage. The SLVT share is 0.20%, every port path has at least 12.01 ps of hold, the largest
+pin net is 2.19 fF, the port registers sit at most 32.3 ps from the mean, and the stage-margin check
+passes. Four goals are missed and stand in the pending list:
 
-- 2,071 hold buffers (150.9 um2) against 1,919 and 140 um2. 595 of them hold port paths, about 480 of them on
-  the 206 product inputs, each of which needs about 20 ps at FF under the SDC's 8 ps hold uncertainty with
-  its skid register clocked after the reference.
-- 188 of the 1,249 transfers of release 1.1's functional hold buffers with more than 5 ps of capture-late
-  skew at FF (716 on release 1.1), 158 of them launched by the two branches left out of balancing.
-
-The five-lane layout made by the same flow from the lane that takes its enable with the slot (runs record
-"Held slots and lane enables", run ``r12_held``) meets every limit but misses four goals, which stand in
-the pending list: 15.665 mW of logic power and 99.11 mW in all, 2,355 hold buffers (171.7 um2), and 255 of
-1,248 of those transfers over 5 ps. The power survey puts the whole power excess in the hold buffers.
+- 15.665 mW of logic power and 99.11 mW in all at TT, against 15.59 and 99.03 mW. The power survey puts
+  the excess in the hold buffers, 0.524 mW for the 2,355 of them.
+- 2,355 hold buffers (171.7 um2) against 1,919 and 140 um2. 795 of them hold port paths, most on the 206
+  product inputs under the SDC's 8 ps hold uncertainty.
+- 255 of the 1,248 transfers of release 1.1's functional hold buffers that are still found see more than
+  5 ps of capture-late skew at FF, against none.
 
 Four-lane derivative
 --------------------

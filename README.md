@@ -187,7 +187,7 @@ nothing of it is kept in this repository.
 | `make l4-ci-flow`, `make l4a0-ci-flow`, `make r12-ci-flow`, `make ci-flow` | a product's flow through placement with the floorplan and constraint checks |
 | `make l4-check`, `make r12-check` | port hold per mode and corner, pin nets, hold buffers and SLVT share on a product's database |
 | `make l4-checks`, `make l4a0-checks`, `make l4a1-checks`, `make checks` | the own checks on a product's layout (`checks/run_all.sh`); the run guard holds every database to the product's spare count (`--spares`, 870 for A0 and A1) |
-| `make l4-views`, `make l4-views-check`, `make views`, `make views-check` | the hand-off views (GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode) of the derivative (`build/views_l4/`) or of release 1.2 (`build/views/`), and their read-back |
+| `make l4-views`, `make l4-views-check`, `make views`, `make views-check` | the hand-off views (GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode) of the derivative (`build/views_l4/`) or of the five-lane block (`build/views/`), and their read-back |
 | `make l4-survey`, `make survey` | power, clock arrival, setup slack and hold-gap survey of a routed database |
 | `make l4-image`, `make r12-image` | the layout pictures `runs/layout_l4.png` and `runs/layout.png` |
 
