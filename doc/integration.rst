@@ -183,7 +183,8 @@ and carries no unknown into the chip. Its level is the inverse of that flop's re
 every chain of a netlist. It reports each chain's length, its link inverters and whether the pattern
 arrives after exactly that many shift cycles, and it fails unless a passing chain runs through a clock
 gate whose functional enable is low. In the start-up check on the placed netlist of ``r12_held`` every
-scan output is known from the third cycle after both resets. The check does not report which level each one takes.
+scan output is known from the third cycle after both resets. The check does not report which level each
+one takes.
 
 Power
 -----
