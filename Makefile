@@ -159,7 +159,7 @@ r12-signoff-steps: platform
 	status=0; \
 	signoff run signoff/rigaudon_lta_r12.toml -j $(R12_THREADS) --out $(R12_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory r12-check || status=1; \
-	FLOW_VARIANT=r12 checks/run_all.sh || status=1; \
+	checks/run_all.sh --preset r12 --vt '$(R12_ROUTED_VT)' || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory r12-image || status=1; \
 	$(MAKE) --no-print-directory survey SURVEY_ODB=$(R12_RESULTS)/6_final.odb SURVEY_STAGES=$(R12_RESULTS) \
@@ -167,7 +167,7 @@ r12-signoff-steps: platform
 	exit $$status
 
 checks: r12-final
-	FLOW_VARIANT=r12 checks/run_all.sh
+	checks/run_all.sh --preset r12 --vt '$(R12_ROUTED_VT)'
 
 # CHECKS
 floorplan-check: place
@@ -186,7 +186,7 @@ ci-flow: place flow-check floorplan-check
 # show.
 comma := ,
 IMAGE_LEFS := asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-  fakeregfile_128x64.lef
+  asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef
 image: final
 	klayout -zz -r flow/scripts/layout_image.py -rd layout_def=$(RESULTS)/6_final.def \
 	  -rd lefs=$(subst $(eval) ,$(comma),$(addprefix $(CURDIR)/$(PLATFORM_DIR)/lef/,$(IMAGE_LEFS))) \

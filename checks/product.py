@@ -198,6 +198,9 @@ def flow_variables(names, config, platform, work):
                f"FLOW_HOME={FLOW_HOME}", f"DESIGN_CONFIG={os.path.abspath(config)}",
                f"PLATFORM_DIR={os.path.abspath(platform)}", f"WORK_HOME={scratch}",
                "FLOW_VARIANT=settings"] + [f"print-{name}" for name in names]
+    # checks/run_all.sh --vt: the layout holds more thresholds than the configuration names
+    if os.environ.get("PRODUCT_VT"):
+        command.append(f"ASAP7_USE_VT={os.environ['PRODUCT_VT']}")
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=300, cwd=ROOT)
     except subprocess.TimeoutExpired:

@@ -6,7 +6,7 @@ usage() {
   cat <<'EOF'
 usage: checks/run_all.sh [--preset r12|eco] [--top NAME] [--design JSON] [--config MK] [--results DIR]
                          [--layout-results DIR] [--layout STAGE] [--platform DIR] [--margins TOML] [--spares N]
-                         [--work DIR]
+                         [--work DIR] [--vt "VT ..."]
 
   --top             top module of the product
   --design          its design JSON (RTL files, lane count)
@@ -19,6 +19,9 @@ usage: checks/run_all.sh [--preset r12|eco] [--top NAME] [--design JSON] [--conf
   --margins         its stage margin record
   --spares          spare gates and flops that every database of the run holds (default: 0)
   --work            folder for the checks' own files
+  --vt              thresholds that the layout's cells use, as the flow's ASAP7_USE_VT, where they
+                    are more than the configuration names (the five-lane block's final database holds
+                    RVT cells: "LVT SLVT RVT"); the checks then load each threshold's libraries
 
 A preset gives every setting of a released product, and options given with it replace its values.
 With no option at all, FLOW_VARIANT=r12 or FLOW_VARIANT=eco in the environment picks that preset.
@@ -33,7 +36,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     -h | --help) usage; exit 0 ;;
     --preset | --top | --design | --config | --results | --layout-results | --layout | --platform | --margins | \
-      --spares | --work)
+      --spares | --work | --vt)
       [ $# -ge 2 ] || { usage >&2; exit 2; } ;;
     *) echo "run_all: unknown argument $1" >&2; usage >&2; exit 2 ;;
   esac
@@ -84,6 +87,8 @@ LAYOUT_RESULTS=${setting[layout-results]:-$RESULTS}
 LAYOUT=$LAYOUT_RESULTS/${setting[layout]:-6_final}.odb
 FINAL=$LAYOUT_RESULTS/6_final.odb
 PLATFORM=${setting[platform]}
+# Read by checks/product.py wherever a check asks the flow for its libraries
+export PRODUCT_VT=${setting[vt]:-}
 MARGINS=${setting[margins]}
 WORK=${setting[work]}
 SPARES=${setting[spares]:-0}
@@ -122,6 +127,7 @@ echo "  synthesis and stages $RESULTS"
 echo "  layout $LAYOUT, routed layout $FINAL"
 echo "  platform $PLATFORM, margins $MARGINS, work $WORK"
 echo "  spare gates and flops $SPARES"
+echo "  thresholds ${PRODUCT_VT:-as the configuration}"
 
 names=()
 results=()

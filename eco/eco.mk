@@ -12,9 +12,11 @@ ECO_TIMING_FILES = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$
 ECO_PIN_NET_BOUND_FF := 3.4
 ECO_PORT_HOLD_PS := 2.0
 
-$(ECO_WORK)/flow_files.txt: $(PLATFORM_DIR)/config.mk flow/config.mk
+# The five-lane block's final database holds RVT cells as well
+# (R12_ROUTED_VT), so its port timing loads them.
+$(ECO_WORK)/flow_files.txt: $(PLATFORM_DIR)/config.mk flow/config.mk flow/r12/r12.mk eco/eco.mk
 	@mkdir -p $(@D)
-	$(ORFS) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
+	$(ORFS) ASAP7_USE_VT='$(R12_ROUTED_VT)' print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
 	  print-PLATFORM_TCL print-FASTROUTE_TCL print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MIN_CLK_ROUTING_LAYER \
 	  print-HOLD_BUF_CELL print-FILL_CELLS > $@.tmp
 	mv $@.tmp $@

@@ -6,8 +6,22 @@ R12_SCRIPTS := flow/r12/scripts
 
 R12_THREADS := 6
 
+# THRESHOLDS OF THE FINAL DATABASE
+# The final stage moves signal cells from LVT to RVT on the routed database
+# where setup allows (flow/r12/scripts/routed_vt.tcl), for power: RVT draws
+# less internal power and has less input capacitance, and the cell's outline,
+# pins and blockages are those of its LVT twin, so no wire changes. Every
+# reader of the final database loads RVT too (R12_ROUTED_VT). A cell is
+# moved only while every path through it and through its drivers keeps the
+# floor, or its own slack where that was lower. At 90 ps no endpoint under
+# 90 ps of setup at SS changes, so the worst setup and the stage-margin
+# check, whose 500 worst endpoints lay between 32.4 and 88.0 ps on the
+# layout before the move, read the flow's own timing.
+R12_ROUTED_VT := LVT SLVT RVT
+ROUTED_VT_FLOOR_PS := 90
+
 include flow/product.mk
-$(eval $(call product_flow,r12,R12,flow/r12/config.mk,rigaudon_lta,r12,$(R12_THREADS),design.json,flow/r12/stage_margins.toml,$(NUM_LANES)))
+$(eval $(call product_flow,r12,R12,flow/r12/config.mk,rigaudon_lta,r12,$(R12_THREADS),design.json,flow/r12/stage_margins.toml,$(NUM_LANES),,,$(R12_ROUTED_VT)))
 
 # CHECKS OF THE RECOVERY TARGETS
 # Port hold at SS and FF in both modes, each timed in a session of its own,

@@ -27,15 +27,17 @@ VIEW_RESULTS := $(R12_RESULTS)
 VIEW_INPUTS := $(R12_RESULTS)/6_final.gds
 VIEW_PLATFORM_DIR ?= $(R12_PLATFORM_DIR)
 VIEW_CONFIG ?= $(R12_CONFIG)
+VIEW_VT ?= $(R12_ROUTED_VT)
 endif
 VIEW_RUN ?= $(VIEW_TOP) $(notdir $(VIEW_RESULTS)) results, sources $(shell git rev-parse --short HEAD)$(if \
   $(shell git status --porcelain --untracked-files=no),+)
 
 # File lists as the flow sees them with the product's configuration and
-# platform folder
+# platform folder, and with the thresholds of its final database where
+# those differ from the flow's (VIEW_VT)
 VIEW_PRINT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(VIEW_CONFIG)) PLATFORM_DIR=$(abspath $(VIEW_PLATFORM_DIR)) \
-  WORK_HOME=$(abspath $(VIEW_WORK))/flow FLOW_VARIANT=views
+  WORK_HOME=$(abspath $(VIEW_WORK))/flow FLOW_VARIANT=views $(if $(VIEW_VT),ASAP7_USE_VT='$(VIEW_VT)')
 
 VIEW_ENV = VIEWS_TOP=$(VIEW_TOP) VIEWS_DIR=$(VIEWS) VIEWS_SOURCE=$(VIEW_SOURCE) VIEWS_WORK=$(VIEW_WORK) \
   VIEWS_FLOW_FILES=$(VIEW_WORK)/flow_files.txt VIEWS_RUN='$(VIEW_RUN)'
