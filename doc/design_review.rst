@@ -428,6 +428,84 @@ the rebuild of release 1.3 from that commit (runs record "Spare cells").
      - passed: release inputs of 1.1, 1.2 and 1.3 in CI; the guard failed on release 1.3's databases
        given 870 spares; release 1.3 rebuilt from 654d949 to the released ``6_final.def``
 
+Threshold recovery on the routed database
+-----------------------------------------
+
+The step that moves the five-lane block's cells from LVT to RVT on its routed database (specification,
+"Power and area recovery") was tried on the routed database of ``r12_held`` before it joined the final
+stage, and each finding below changed the step. No requirement was eased. The results are from run
+``r12_vt`` (runs record "Threshold recovery on the routed database").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - result
+   * - V1
+     - high
+     - Finding P4 keeps power recovery off the routed database, because a resized cell changes its
+       footprint and the reroute touched the whole block.
+     - The step changes the threshold alone. Each of the kit's 212 cells and its RVT twin have the same
+       outline, pins and metal, and differ only in the threshold layers of their blockages, so no wire
+       changes and the final stage streams the GDS again.
+     - sign-off ``routing``, ``drc`` and ``lvs`` on ``r12_vt``
+     - passed: routing 6 of 6, drc 3 of 3, lvs 7 of 7
+   * - V2
+     - high
+     - OpenRCX rewrites the database's wires in memory as it extracts. A trial that wrote its database
+       from the session that had extracted left 2,639 corner-spacing markers on M2 to M5, 7,342 V1
+       enclosures and six wires missing from the GDS.
+     - The swap session writes only its list of cells, and an apply step moves them on the routed
+       database read afresh.
+     - sign-off ``routing``, ``drc`` and ``lvs`` on ``r12_vt``
+     - passed, as V1
+   * - V3
+     - high
+     - A weaker RVT driver gives its net a slower edge. The same trial left 97 pins over the 320 ps slew
+       limit at SS.
+     - A move is kept only while every pin of the cell's output net stays within 90% of the limit or no
+       slower than before, and the step fails if slew violations rise.
+     - sign-off ``electrical``; the step without the take-back
+     - passed: electrical 13 of 13; the copy without it failed (0 to 97)
+   * - V4
+     - medium
+     - A cell that no ``func`` path times, on the scan-enable tree or a scan link, passes any setup floor.
+       Moved, it left the flow's own final report, whose SDC leaves ``scan_en`` free at 943 ps, at
+       -58.1 ps at SS. Sign-off times ``scan_en`` only in ``shift``.
+     - Cells that no ``func`` path times stay in LVT.
+     - the flow's final report on ``r12_vt``
+     - passed: +31.9 ps at SS
+   * - V5
+     - medium
+     - Moves near the worst paths lower sign-off's setup on the 500 endpoints that the stage-margin check
+       compares with the flow's estimates, which it reads as stage optimism. A moved register's lighter
+       clock pin shifts its leaf's arrival, which the watched pins miss.
+     - A floor of 90 ps, above the 500 worst endpoints of ``r12_held`` (32.4 to 88.0 ps). The worst setup
+       may move by 1 ps at most, or the step fails.
+     - own check ``stage_margins``; the step's setup check
+     - passed: worst setup +32.40 to +31.86 ps; stage margins placement +18.8, tree +16.3, global
+       route -43.1 ps (25 ps bar)
+   * - V6
+     - medium
+     - Hold can fall through a register's own hold time or a lighter clock pin.
+     - The worst hold at FF in both modes is timed before and after the move, and the step fails where it
+       fell by more than 0.5 ps and lies under the 9 ps hold margin.
+     - the step's hold sessions, and one given a worst hold of 30 ps before; sign-off hold
+     - passed: 6.04 to 8.07 ps in both modes; the test failed as it should
+   * - V7
+     - medium
+     - Every reader of the final database loaded only the LVT and SLVT libraries, so the port timing, the
+       own checks and the views would leave RVT cells untimed.
+     - The readers load RVT too: the port-timing file list, ``checks/run_all.sh --vt``, the views' file
+       list (``VIEW_VT``) and the layout picture's LEFs.
+     - ``make r12-check`` (block slacks within 1 ps of sign-off), own checks, ``make views-check``
+     - passed: port hold and block slacks within 1 ps of sign-off, own checks 9 of 9, views-check PASS
+
 Control mutant of the bank read enable
 --------------------------------------
 

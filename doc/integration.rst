@@ -6,8 +6,8 @@ five lanes it holds ten SRAM banks and about 31,000 synthesized cells in an outl
 than wide, with a locked die area of at most 14,250 um\ :sup:`2`. It takes products from the slice's
 cross-multiply array on the west edge, sends records east on AXI4-Stream and is configured over
 AXI4-Lite on the south edge. What is seen at the ports and registers is defined in the Rigaudon-LTA
-interface note. The die measures 101.144 x 140.002 um (14,160 um\ :sup:`2`) on run ``r12_held`` (runs
-record "Held slots and lane enables").
+interface note. The die measures 101.144 x 140.002 um (14,160 um\ :sup:`2`) on run ``r12_vt`` (runs
+record "Threshold recovery on the routed database").
 
 Pins
 ----
@@ -24,7 +24,7 @@ top    2     ``VDD`` and ``VSS``, the M9 straps of the block's mesh
 =====  ====  ==========================================================================================
 
 Every switching port meets a buffer near its pin, with at most 3.4 fF on the net between them (2.19 fF
-at most on ``r12_held``). Signals
+at most on ``r12_vt``). Signals
 use M1 to M7, and M8 and M9 carry only the block's power mesh. The abstract blocks every layer from M1 to
 M9 over the whole outline, so the chip routes no signal across the block.
 
@@ -36,14 +36,14 @@ shift (``shift``), with 28 ps of setup and 8 ps of hold uncertainty in both mode
 tree behind a BUFx12 just inside the pin. The chip balances the pin as a sink whose insertion delay is the
 clock tree path of the Liberty model, so that the block's registers and the chip's neighbouring
 registers are clocked together. The mean insertion delay and the largest offset of a port register from
-it are, on ``r12_held``:
+it are, on ``r12_vt``:
 
 ========  ======================  ==================================
 corner    mean ``clk`` arrival    largest port register offset
 ========  ======================  ==================================
-SS        284.9 ps                32.3 ps (limit 47.2 ps)
-TT        213.9 ps                23.4 ps
-FF        173.5 ps                18.9 ps
+SS        284.8 ps                32.2 ps (limit 47.2 ps)
+TT        213.8 ps                23.3 ps
+FF        173.4 ps                18.8 ps
 ========  ======================  ==================================
 
 The register clock ``csr_clk`` is made inside the block and does not leave it. A phase flop on ``clk``
@@ -141,8 +141,8 @@ combinationally in its stall logic, so its 613 ps cover that logic and the wire 
 placed against the west edge. Inside, every product input goes into its port flop and ``prod_ready``
 comes from a flop at the pin, and sign-off holds every port register within 5% of the period (47.2 ps) of
 the mean clock arrival. ``make views-check`` compares each budget with the model at SS, and the worst
-margins on ``r12_held`` are +93.7 ps for the product inputs (``prod_im[39]``), +122.0 ps for
-``prod_ready``, +128.3 ps for ``rec_tready`` and +295.4 ps for the record outputs (``rec_tdata[91]``).
+margins on ``r12_vt`` are +96.0 ps for the product inputs (``prod_im[39]``), +119.5 ps for
+``prod_ready``, +130.7 ps for ``rec_tready`` and +210.7 ps for the record outputs (``rec_tdata[91]``).
 
 Scan
 ----
@@ -157,7 +157,7 @@ handed-over netlist carries the stitched chains.
 
 The stitch writes ``scan_chains.txt`` among the flow's reports, one line per chain: the word ``chain``,
 its index, its length and its flop names in shift order from ``scan_in``. ``make views-check`` traces
-every chain of the handed-over netlist from its input to its output and counts its flops. On ``r12_held``
+every chain of the handed-over netlist from its input to its output and counts its flops. On ``r12_vt``
 the chains hold 858, 859, 858, 859, 859, 858, 859 and 859 flops, 6,869 in all.
 
 ``SDFH`` has only a ``QN`` output, so every link inverts the shifted data. A bit taken in at ``scan_in``
@@ -182,7 +182,7 @@ and carries no unknown into the chip. Its level is the inverse of that flop's re
 ``QN``, and can be either. ``python3 checks/scan_flush/run.py --netlist NETLIST`` simulates a flush through
 every chain of a netlist. It reports each chain's length, its link inverters and whether the pattern
 arrives after exactly that many shift cycles, and it fails unless a passing chain runs through a clock
-gate whose functional enable is low. In the start-up check on the placed netlist of ``r12_held`` every
+gate whose functional enable is low. In the start-up check on the placed netlist of ``r12_vt`` every
 scan output is known from the third cycle after both resets. The check does not report which level each
 one takes.
 
@@ -205,19 +205,19 @@ and the sign-off ``ir`` check is run again.
 The static IR-drop limit is 3% per rail, 21 mV of the 0.70 V supply at the TT power corner. It is the
 block's own share, counted from the bump points on M9 down to the cells. The drop in the package, the
 bumps and the chip's supply network above M9 adds to it and must fit in the chip's own share. Inside the
-block the drop in the sign-off of ``r12_held`` is 2.56% (17.9 mV) on VDD, worst at
-``g_lane[1].u_lane.u_pong``, and 2.55% (17.8 mV) on VSS, worst at ``g_lane[3].u_lane.u_pong``.
+block the drop in the sign-off of ``r12_vt`` is 2.56% (17.9 mV) on VDD, worst at
+``g_lane[1].u_lane.u_pong``, and 2.54% (17.8 mV) on VSS, worst at ``g_lane[3].u_lane.u_pong``.
 
 Sign-off counts each bank at its view's own clock-pin power plus the 2.5 mW that the locked limits add,
-about 8.3 mW a bank (83.44 mW for the ten banks on ``r12_held``), where the specification takes a bank as
+about 8.3 mW a bank (83.44 mW for the ten banks on ``r12_vt``), where the specification takes a bank as
 2.5 mW. The bank view is a typical-only model, so the bank power and every figure built on it, the block
-power and the IR drop among them, are estimates. The block takes 99.1 mW at TT on the testbench's
-workload in the sign-off of ``r12_held``, 83.4 mW of it in the banks.
+power and the IR drop among them, are estimates. The block takes 98.8 mW at TT on the testbench's
+workload in the sign-off of ``r12_vt``, 83.4 mW of it in the banks.
 
 Views and corners
 -----------------
 
-The views are those of layout ``r12_held``, written from its routed database
+The views are those of layout ``r12_vt``, written from its routed database
 (``build/flow/results/asap7/rigaudon_lta/r12``). ``make views`` writes them into ``build/views/``, and with
 ``VIEW_RESULTS`` set to the results folder of a finished run it takes them from that run and rebuilds
 nothing. Each view's header names the run and the script that wrote it. ``make views-check`` reads every
@@ -244,23 +244,25 @@ view                                content                                     
 ==================================  ==============================================  ======================
 
 The cell libraries are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) corners, and
-each model is written in a session with only its corner's libraries loaded. The kit has one set of
+each model is written in a session with only its corner's libraries loaded. The netlist holds cells of
+three thresholds, ``_ASAP7_75t_L``, ``_ASAP7_75t_R`` (21,222 cells that the final stage moved from LVT for
+power) and ``_ASAP7_75t_SL`` (70 cells), so a chip that times the block from its netlist loads all three
+libraries at each corner. The kit has one set of
 extraction rules, so each corner's SPEF is the same file. Sign-off times both modes at all three corners
 with 5% OCV on cells and nets. The kit set-up scripts, the sign-off configuration and the RC correlation
-and stage-margin records are handed over with the views. The worst slacks of ``r12_held``, from its
-sign-off (runs record "Held slots and lane enables"), are:
+and stage-margin records are handed over with the views. The worst slacks of ``r12_vt``, from its
+sign-off (runs record "Threshold recovery on the routed database"), are:
 
 ======  ===========  ==========  ===========  ==========
 corner  func setup   func hold   shift setup  shift hold
 ======  ===========  ==========  ===========  ==========
-SS      +32.4 ps     +20.6 ps    +433.2 ps    +20.6 ps
-TT      +127.0 ps    +11.6 ps    +455.1 ps    +11.6 ps
-FF      +165.7 ps    +6.0 ps     +465.6 ps    +6.0 ps
+SS      +31.9 ps     +27.6 ps    +423.5 ps    +27.6 ps
+TT      +126.7 ps    +16.0 ps    +449.8 ps    +16.0 ps
+FF      +165.6 ps    +8.1 ps     +462.8 ps    +8.1 ps
 ======  ===========  ==========  ===========  ==========
 
 Every path from or to a port has at least 2 ps of hold at SS and FF in both modes. The thinnest is
-``rec_tready`` into the record slice's ``slice_full`` register, +12.01 ps in ``shift`` at FF
-(``make r12-check``).
+``prod_im[5]`` into lane 0's skid register, +14.67 ps in ``shift`` at FF (``make r12-check``).
 
 Limits of the models
 --------------------
@@ -280,11 +282,11 @@ Limits of the models
 - The SDC was written at SS, and its port delays refer to register clock pins inside the block chosen at
   that corner. It serves with the netlist, not with the Liberty model alone.
 - The banks have no layout in the kit, so the GDS holds them as empty cells.
-- In the SPEF only drivers with an open output may be left without parasitics, and on ``r12_held``
+- In the SPEF only drivers with an open output may be left without parasitics, and on ``r12_vt``
   no driver is. ``make views-check`` fails on any other.
 - The IR drop and the power rest on the estimated bank power above.
 - The model lumps each pin net onto the cell that drives it. ``make views-check`` finds every arc within
-  its tolerance at SS, TT and FF on ``r12_held``, whose pin nets carry at most 2.19 fF.
+  its tolerance at SS, TT and FF on ``r12_vt``, whose pin nets carry at most 2.19 fF.
 
 Four-lane derivative
 --------------------

@@ -426,11 +426,11 @@ The counts come from the flow's own synthesis (clock gates inferred, before scan
 and the planned size of the block is corrected to about 31,000 synthesized cells and ten banks. The
 sign-off file keeps the specification's cell bound of 96,000, which the count is well inside.
 
-Measured on the delivered layout ``r12_held`` (runs record "Held slots and lane enables"; sign-off, and
-the flow's reports and own checks of that run):
+Measured on the delivered layout ``r12_vt`` (runs record "Threshold recovery on the routed database";
+sign-off, and the flow's reports and own checks of that run):
 
 ================================  ==========================================================
-figure                            ``r12_held``
+figure                            ``r12_vt``
 ================================  ==========================================================
 synthesized cells                 31,037 (29,399 logic cells, 6,869 flops, 85 clock gates)
 die                               101.144 x 140.002 um, 14,160 um\ :sup:`2` (goal at most 14,250)
@@ -441,7 +441,7 @@ cell area                         5,311 um\ :sup:`2` of cells and 2,809 um\ :sup
 utilization                       54.1% at the start, 62.3% routed
 scan chains                       8, of 858 or 859 flops
 routed signal wire                194 mm, M2 to M7
-power at TT on the workload       99.1 mW, 83.4 mW of it in the banks (estimate)
+power at TT on the workload       98.8 mW, 83.4 mW of it in the banks (estimate)
 ================================  ==========================================================
 
 Throughput
@@ -639,22 +639,31 @@ Plan
   facing its pin before detailed placement (``flow/r12/scripts/port_buffers.tcl``). Every later detailed
   placement holds them there (``flow/r12/scripts/port_lock.tcl``), so the pin nets meet the bound under
   "Port buffers" with no ECO.
+- Threshold recovery on the routed database. The final stage moves signal cells from LVT to their RVT
+  twins on the routed and filled database (``flow/r12/scripts/routed_vt.tcl``), which changes no wire: a
+  cell and its twin differ only in their threshold layers. It judges setup at SS in ``func`` with the
+  parasitics extracted as sign-off does, keeps a move only while every path through the cell and its
+  drivers keeps a floor of 90 ps, or its own slack where that was lower, and while every pin of the
+  cell's output net stays within 90% of the slew limit or no slower than before. Clock cells and cells
+  that no ``func`` path times stay in LVT. The floor keeps every endpoint under 90 ps of setup on its
+  cells, which covers the worst endpoint and the 500 that the stage-margin check reads. Hold at FF is
+  timed in both modes before and after, and the stage fails where it fell (design review, "Threshold
+  recovery on the routed database").
 
 Results
 ~~~~~~~
 
-The delivered five-lane layout ``r12_held`` (runs record "Held slots and lane enables"), made by this
-flow from the lane that takes its enable with the slot, meets every limit and gives SIGNOFF OPEN on two of
-the goals above. Sign-off reads +32.4 ps of setup at SS, +6.0 ps of hold at FF, 5,311.1 um2 of cells and
-1.339 mW of leakage. The SLVT share is 0.20%, every port path has at least 12.01 ps of hold, the largest
-pin net is 2.19 fF, the port registers sit at most 32.3 ps from the mean, and the stage-margin check
-passes. Four goals are missed and stand in the pending list:
+The delivered five-lane layout ``r12_vt`` (runs record "Threshold recovery on the routed database"),
+made by this flow from the lane that takes its enable with the slot, gives SIGNOFF PASS with every goal
+above that sign-off measures. It reads +31.9 ps of setup at SS, +8.1 ps of hold at FF, 5,311.1 um2 of
+cells, 15.338 mW of logic power, 98.78 mW in all and 1.315 mW of leakage. 21,222 cells are RVT and the
+SLVT share is 0.20%, every port path has at least 14.67 ps of hold, the largest pin net is 2.19 fF, the
+port registers sit at most 32.2 ps from the mean, and the stage-margin check passes. Two goals are
+missed and stand in the pending list:
 
-- 15.665 mW of logic power and 99.11 mW in all at TT, against 15.59 and 99.03 mW. The power survey puts
-  the excess in the hold buffers, 0.524 mW for the 2,355 of them.
 - 2,355 hold buffers (171.7 um2) against 1,919 and 140 um2. 795 of them hold port paths, most on the 206
   product inputs under the SDC's 8 ps hold uncertainty.
-- 255 of the 1,248 transfers of release 1.1's functional hold buffers that are still found see more than
+- 256 of the 1,248 transfers of release 1.1's functional hold buffers that are still found see more than
   5 ps of capture-late skew at FF, against none.
 
 Four-lane derivative

@@ -80,6 +80,7 @@ r12_held                 placement   +100.7    0         not run    not run   no
 r12_held                 CTS         +62.8     0         -25.3      not run   not run   7,948 (60%)
 r12_held                 global rt   +41.0     0         not run    0         not run   8,160 (62%)
 r12_held                 GDS         +32.4     0         +6.0       0         0         8,221 (62%)
+r12_vt                   GDS         +31.9     0         +8.1       0         0         8,221 (62%)
 l4_held                  placement   +111.0    0         not run    not run   not run   6,795 (59%)
 l4_held                  CTS         +62.8     0         -24.3      not run   not run   6,994 (60%)
 l4_held                  global rt   +40.6     0         not run    0         not run   7,180 (62%)
@@ -149,4 +150,7 @@ stage's setup after its repair, and the CTS rows the tree stage's hold before th
 from the lane that takes its enable with the slot (sources 0938c4c, 6, 4 and 4 threads side by side, runs
 record "Held slots and lane enables"); their GDS rows give sign-off's figures, and the two ECO stages
 found no port path to mend. ``l4a1_held`` is A1's metal-only stage on ``l4a0_held``, with sign-off's
-figures and the route script's count of markers on the 61 touched nets.
+figures and the route script's count of markers on the 61 touched nets. ``r12_vt`` is ``r12_held``'s
+final stage run again with the threshold step, which moves 21,222 cells from LVT to RVT on the routed
+database (sources 1738d53, runs record "Threshold recovery on the routed database"); its row gives
+sign-off's figures, and its wires are ``r12_held``'s.

@@ -36,12 +36,12 @@ rigaudon_lta-r12,core_area_um2,13186.1
 rigaudon_lta-r12,die_area_um2,14160.4
 rigaudon_lta-r12,excepted_endpoints,8
 rigaudon_lta-r12,exceptions,5
-rigaudon_lta-r12,hold_slack_ns,0.006039
-rigaudon_lta-r12,logic_power_mw,15.6649
+rigaudon_lta-r12,hold_slack_ns,0.00807
+rigaudon_lta-r12,logic_power_mw,15.3384
 rigaudon_lta-r12,max_delays_ns,0.5
 rigaudon_lta-r12,period_ns,0.943
-rigaudon_lta-r12,power_mw,99.1062
-rigaudon_lta-r12,setup_slack_ns,0.032399
+rigaudon_lta-r12,power_mw,98.7788
+rigaudon_lta-r12,setup_slack_ns,0.031865
 rigaudon_lta-r12,synth_cells,31037
 rigaudon_lta-r12,timed_endpoints,36548
 rigaudon_lta-r12,wire_length_um,194168

@@ -13,13 +13,13 @@ banks, the lane count that the requirements plan.
 <img src="runs/layout_l4.png" alt="routed layout of rigaudon_lta_l4" width="45%"> <img src="runs/layout.png" alt="routed layout of rigaudon_lta" width="45%">
 
 The pictures are the routed layouts of the derivative (left, 95.1 x 131.5 um, run `l4_held`) and of the
-five-lane block (right, 101.1 x 140.0 um, run `r12_held`), with the M8 and M9 mesh hidden.
+five-lane block (right, 101.1 x 140.0 um, run `r12_vt`), with the M8 and M9 mesh hidden.
 
 The block is delivered as four layouts from one RTL:
 
 | product | flow | layout |
 |---|---|---|
-| `rigaudon_lta`, five lanes | release 1.2's flow (`flow/r12`) | `r12_held` |
+| `rigaudon_lta`, five lanes | release 1.2's flow (`flow/r12`), whose final stage moves cells with setup to spare from LVT to RVT | `r12_vt` |
 | `rigaudon_lta_l4`, four lanes | release 1.3's flow (`flow/l4`) | `l4_held` |
 | `rigaudon_lta_l4` revision A0 | release 1.3's flow with 58 groups of spare cells (870 spare gates and flops, `flow/l4a0`) | `l4a0_held` |
 | `rigaudon_lta_l4` revision A1 | A0's routed layout with one change in metal alone: a record whose count is 0 carries the quiet NaN `0x7FC00000` in its real and imaginary fields (`eco/a1`) | `l4a1_held` |
@@ -31,52 +31,56 @@ product was laid out again from this RTL (runs record "Held slots and lane enabl
 sources 0938c4c in one working build, side by side on 6, 4 and 4 threads, then `make signoff-r12`,
 `make signoff-l4`, `make signoff-l4a0` and `make signoff-l4a1` with `SIGNOFF_ARGS=--record`. The
 floorplan rule made each die a little smaller, so the power-feed tables were made again from the new
-layouts, and `signoff run` was repeated on the five-lane block, the derivative and A0 (A1's ran after). No run of `make signoff` from a clean checkout has been made for these layouts, and there is no
-release commit for them.
+layouts, and `signoff run` was repeated on the five-lane block, the derivative and A0 (A1's ran after).
+The five-lane block's final stage then ran again on that routed database with the threshold step, which
+moves 21,222 signal cells from LVT to RVT where setup and slew allow, and changes no wire (runs record
+"Threshold recovery on the routed database", run `r12_vt`, signed off by `make signoff-r12`). No run of
+`make signoff` from a clean checkout has been made for these layouts, and there is no release commit for
+them.
 
 - `signoff/rigaudon_lta_l4.toml`: **SIGNOFF PASS**, 28 checks, goals 6 of 6, no ECO edit.
 - `signoff/rigaudon_lta_l4_a0.toml`: **SIGNOFF PASS**, 28 checks, goals 5 of 5, no ECO edit, 870 spare gates and flops.
 - `signoff/rigaudon_lta_l4_a1.toml`: **SIGNOFF PASS**, 30 checks, goals 5 of 5: `frozen` 13 of 13 (no cell added, removed, resized or moved, and the base layers, V5 and M6 to M9 as A0's), `equiv` 6 of 6 against the patched RTL, and A0's record output planted in the patched copy fails the bench.
-- `signoff/rigaudon_lta_r12.toml`: **SIGNOFF OPEN**, 27 checks passed and `goals` open on release 1.2's two power goals, which stand in `signoff/pending`.
+- `signoff/rigaudon_lta_r12.toml`: **SIGNOFF PASS**, 28 checks, goals 9 of 9.
 
 Every limit of the requirements is met on all four layouts, but for the RC correlation of A1, which the
-own check can't measure there (pending). On the five-lane layout three of release 1.2's recovery goals
-are missed, the power goals, the hold buffers and the gated transfers, and they stand in
+own check can't measure there (pending). On the five-lane layout two of release 1.2's recovery goals that
+sign-off does not judge are missed, the hold buffers and the gated transfers, and they stand in
 `signoff/pending`. See Status.
 
 ## Targets and results
 
-The figures are from the runs above, from sign-off unless named (runs record "Held slots and lane
-enables").
+The figures are from the runs above, from sign-off unless named (runs records "Held slots and lane
+enables" and "Threshold recovery on the routed database").
 
-| target | limit | `rigaudon_lta_l4` (`l4_held`) | `rigaudon_lta` (`r12_held`) | from |
+| target | limit | `rigaudon_lta_l4` (`l4_held`) | `rigaudon_lta` (`r12_vt`) | from |
 |---|---|---|---|---|
-| setup at SS, 943 ps | slack >= 0; goal +21.9 ps | +34.7 ps | +32.4 ps | sign-off `slack`, `goals` |
-| hold, every corner and mode | slack >= 0 | +4.9 ps (FF), +5.4 ps at SS | +6.0 ps (FF), +20.6 ps at SS | sign-off `slack` |
-| hold of every port path, SS and FF, both modes, no ECO | 2 ps | +5.44 ps (`scan_in[0]`, `shift`, SS), no ECO edit | +12.01 ps (`rec_tready`, `shift`, FF) | `make l4-check`, `make r12-check` |
+| setup at SS, 943 ps | slack >= 0; goal +21.9 ps | +34.7 ps | +31.9 ps | sign-off `slack`, `goals` |
+| hold, every corner and mode | slack >= 0 | +4.9 ps (FF), +5.4 ps at SS | +8.1 ps (FF), +27.6 ps at SS | sign-off `slack` |
+| hold of every port path, SS and FF, both modes, no ECO | 2 ps | +5.44 ps (`scan_in[0]`, `shift`, SS), no ECO edit | +14.67 ps (`prod_im[5]`, `shift`, FF) | `make l4-check`, `make r12-check` |
 | pin net of every signal port | 3.4 fF | 2.19 fF (`csr_rdata[28]`) | 2.19 fF (`csr_awaddr[6]`) | `make l4-check`, `make r12-check` |
 | hold buffers | 1.2: goal 1,919 and 140 um2 | 2,049, 149.5 um2 (no goal) | **2,355, 171.7 um2** | `flow/reports/hold_buffer_classes.tcl`, `checks/hold_buffers.py` |
 | cell area | 1.2: goal below 5,408.5 um2 | 4,904.6 um2 | 5,311.1 um2 | sign-off `goals` |
-| block power at TT | estimate | 79.7 mW, 66.7 mW of it in the banks | 99.11 mW, 83.44 mW in the banks | sign-off `power` |
-| logic power at TT (less the banks) | 1.2: goal 15.59 mW | 12.96 mW | **15.665 mW** | sign-off `power` |
-| sign-off power at TT | 1.2: goal 99.03 mW | 79.7 mW | **99.11 mW** | sign-off `goals` |
-| leakage at TT | 1.2: goal below 1.356 mW | 1.078 mW | 1.339 mW | sign-off `power` |
-| SLVT share | 32% of instances; 1.2: goal 5.6% | 0.15% | 0.20% | `checks/vt_mix.py` |
-| gated transfers of 1.1's hold buffers over 5 ps at FF | 1.2: goal none | not measured | **255 of 1,248** | `flow/r12/scripts/gate_skew.tcl` |
-| timing model against the block | 2 ps, or 3% pessimistic | every arc within at SS, TT and FF (worst hold -0.81 ps, `csr_awaddr[5]`) | every arc within (worst hold -0.82 ps, `csr_wdata[25]`) | `make l4-views-check`, `make views-check` |
-| scan shift at 10 ns | slack >= 0 | setup +431.2 ps | +433.2 ps | sign-off `slack` |
-| static IR drop, each bank 2.5 mW | 3% per rail | 2.07% VDD, 1.89% VSS | 2.56% VDD, 2.55% VSS | sign-off `ir`, bumps on a 40 um pitch |
+| block power at TT | estimate | 79.7 mW, 66.7 mW of it in the banks | 98.78 mW, 83.44 mW in the banks | sign-off `power` |
+| logic power at TT (less the banks) | 1.2: goal 15.59 mW | 12.96 mW | 15.338 mW | sign-off `power` |
+| sign-off power at TT | 1.2: goal 99.03 mW | 79.7 mW | 98.78 mW | sign-off `goals` |
+| leakage at TT | 1.2: goal below 1.356 mW | 1.078 mW | 1.315 mW | sign-off `power` |
+| SLVT share | 32% of instances; 1.2: goal 5.6% | 0.15% | 0.20% (and 21,222 RVT cells, 61%) | `checks/vt_mix.py` |
+| gated transfers of 1.1's hold buffers over 5 ps at FF | 1.2: goal none | not measured | **256 of 1,248** | `flow/r12/scripts/gate_skew.tcl` |
+| timing model against the block | 2 ps, or 3% pessimistic | every arc within at SS, TT and FF (worst hold -0.81 ps, `csr_awaddr[5]`) | every arc within (worst hold -0.92 ps, `csr_bready`) | `make l4-views-check`, `make views-check` |
+| scan shift at 10 ns | slack >= 0 | setup +431.2 ps | +423.5 ps | sign-off `slack` |
+| static IR drop, each bank 2.5 mW | 3% per rail | 2.07% VDD, 1.89% VSS | 2.56% VDD, 2.54% VSS | sign-off `ir`, bumps on a 40 um pitch |
 | DRC, LVS, routing | no marker | 0 beyond the stock rules, LVS clean, routing clean | same | sign-off `drc`, `lvs`, `routing` |
 | clock-pin slew at TT | 60 ps | 35.4 ps | 34.3 ps | sign-off `clocks` |
-| port registers from the mean | 47.2 ps; goal 40 ps | 21.0 ps at SS (`rec_tdata[36]`, `func`) | 32.3 ps at SS (`input_addr[0]` of lane 3, `func`) | sign-off `clocks` |
+| port registers from the mean | 47.2 ps; goal 40 ps | 21.0 ps at SS (`rec_tdata[36]`, `func`) | 32.2 ps at SS (`input_addr[0]` of lane 3, `func`) | sign-off `clocks` |
 | products per 1,000 cycles | at least 4,000 | 4,000 | 5,000 | bench `test=workload` |
 | records per 1,000 cycles | at least 1,000 | 1,000 | 1,000 | bench `test=workload` |
 | coverage | 90% lines and branches | 99.6% lines, 99.4% branches | same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | same | sign-off `mutants` |
 | die area | 1.3: goal at most 12,516 um2; 1.2: at most 14,250 um2 | 12,499 um2 (95.06 x 131.48 um) | 14,160 um2 (101.14 x 140.00 um) | sign-off `goals` |
 | starting utilization | 54% | 54.2% (62.5% routed) | 54.1% (62.3% routed) | `checks/utilization.py` |
-| RC correlation, M2 to M7 | 10% mean error | -5.9% to +3.9% signed mean on M2 to M6 (M7 under 50 nets) | -9.5% to +5.6% signed mean on M2 to M6 | `checks/rc_correlation.py` |
-| stage margins | 25 ps mean optimism | placement +14.8, tree +6.8, global route -40.5 ps | placement +20.0, tree +17.4, global route -43.3 ps | `checks/stage_margins.py` |
+| RC correlation, M2 to M7 | 10% mean error | -5.9% to +3.9% signed mean on M2 to M6 (M7 under 50 nets) | -9.6% to +5.6% signed mean on M2 to M6 | `checks/rc_correlation.py` |
+| stage margins | 25 ps mean optimism | placement +14.8, tree +6.8, global route -40.5 ps | placement +18.8, tree +16.3, global route -43.1 ps | `checks/stage_margins.py` |
 | sum written after acceptance | at most 6 cycles | 5 cycles, proved on the lane | same | `formal/lta_lane` |
 
 Revisions A0 and A1 beside the derivative with no spares, from sign-off unless named:
@@ -103,28 +107,30 @@ lane enable taken with the slot, the lane proof, the testbench with coverage and
 lanes, synthesis with clock gating, the floorplan by rule at both lane counts, scan stitched by clock
 gate, the clock tree, routing, GDS, every limit of the requirements on all four layouts (A1's RC correlation
 aside), the derivative's
-goals with no ECO edit on the derivative and on A0, port hold of every port path and the pin-net bound on
-every layout, and the hand-off views.
+goals with no ECO edit on the derivative and on A0, release 1.2's power and leakage goals on the
+five-lane block after the threshold step on its routed database, port hold of every port path and the
+pin-net bound on every layout, and the hand-off views.
 
 Open, and known weaknesses:
 
-- Power goals of release 1.2 on the five-lane block (pending): the new layout reads 15.665 mW of logic
-  power and 99.11 mW in all at TT, against 15.59 and 99.03 mW. The power survey puts the whole excess in
-  its hold buffers (0.524 mW for 2,355 of them, against 0.385 mW for release 1.2's 2,071). One run was
-  made, with no attempt at recovery since.
 - Hold buffers on the five-lane block (pending): 2,355 and 171.7 um2 against release 1.2's goal of 1,919
   and 140 um2. 795 sit on port paths, most on the 206 product inputs, which need about 20 ps each at FF
   under the SDC's 8 ps hold uncertainty. Release 1.2's own layout carried 2,071 after four attempts.
   The derivative has no hold-buffer goal and carries 2,049 (149.5 um2).
-- Gated transfers on the five-lane block (pending): 255 of the 1,248 transfers that carried release
+- Gated transfers on the five-lane block (pending): 256 of the 1,248 transfers that carried release
   1.1's functional hold buffers and are still found see more than 5 ps of capture-late skew at FF,
   against the goal of none (release 1.2: 188 of 1,249). One register of the list is named differently in
   the new netlist and was not timed. The derivative was not measured.
 - Port-hold reference on the five-lane block: release 1.2's port-hold step reads the SDC before its
   parasitic estimate, so that it times port paths against a reference register that stood about 6 ps
   later at FF than sign-off's on the derivative. The five-lane flow keeps that order and meets the 2 ps
-  floor at sign-off (+12.01 ps). The flow's stage sessions read the SDC the same way for their setup
+  floor at sign-off (+14.67 ps). The flow's stage sessions read the SDC the same way for their setup
   repair; sign-off's port setup passes on every product, and this was not measured further.
+- The five-lane block's threshold step watches each moved cell's outputs, its drivers and its output
+  net's slew, but not the clock arrival that a moved register's lighter clock pin shifts: that moved the
+  worst setup by 0.54 ps on `r12_vt`, within the step's 1 ps allowance. Its figures rest on one run.
+  The netlist now holds RVT cells, so every reader of it (the chip's timing included) loads the kit's
+  RVT libraries as well as LVT and SLVT.
 - The bench's scoreboard counts a held slot's field errors at its acceptance, while the interface note
   gives their event edge at the release. A `FIELD_ERRORS` read inside a hold is checked by the run
   `held_lane_enable` alone.
@@ -186,7 +192,7 @@ nothing of it is kept in this repository.
 | `make synth` ... `make final` | release 1.0's flow stages, kept for the lane-count synthesis (`make cell-counts`); their layout is not signed off |
 | `make l4-ci-flow`, `make l4a0-ci-flow`, `make r12-ci-flow`, `make ci-flow` | a product's flow through placement with the floorplan and constraint checks |
 | `make l4-check`, `make r12-check` | port hold per mode and corner, pin nets, hold buffers and SLVT share on a product's database |
-| `make l4-checks`, `make l4a0-checks`, `make l4a1-checks`, `make checks` | the own checks on a product's layout (`checks/run_all.sh`); the run guard holds every database to the product's spare count (`--spares`, 870 for A0 and A1) |
+| `make l4-checks`, `make l4a0-checks`, `make l4a1-checks`, `make checks` | the own checks on a product's layout (`checks/run_all.sh`); the run guard holds every database to the product's spare count (`--spares`, 870 for A0 and A1); the five-lane block's checks load RVT too (`--vt`) |
 | `make l4-views`, `make l4-views-check`, `make views`, `make views-check` | the hand-off views (GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode) of the derivative (`build/views_l4/`) or of the five-lane block (`build/views/`), and their read-back |
 | `make l4-survey`, `make survey` | power, clock arrival, setup slack and hold-gap survey of a routed database |
 | `make l4-image`, `make r12-image` | the layout pictures `runs/layout_l4.png` and `runs/layout.png` |
