@@ -309,10 +309,11 @@ south  99    AXI4-Lite ``csr_*`` (8-bit addresses, 32-bit data) and ``csr_clk_ph
 top    2     ``VDD`` and ``VSS``, the M9 straps of the block's mesh
 =====  ====  ==========================================================================================
 
-Clocks, resets and their minimum lengths, port budgets, scan and modes are those of the five-lane block,
-and the chip's SDC takes the same multicycle paths and reset-pin constraints with ``u_lta`` standing for
-the derivative's instance. Names inside the block carry the prefix ``u_core.`` of the wrapper's
-instance.
+Its netlist holds LVT and SLVT cells only: the threshold step of the five-lane block's final stage is not
+part of the derivative's flow. Clocks, resets and their minimum lengths, port budgets, scan and modes are
+those of the five-lane block, and the chip's SDC takes the same multicycle paths and reset-pin
+constraints with ``u_lta`` standing for the derivative's instance. Names inside the block carry the
+prefix ``u_core.`` of the wrapper's instance.
 
 The power feed follows the same bump array (40 um lattice per rail, VSS offset by half a pitch, 16 um
 pads, centred on the die). On this die it gives 8 VDD and 8 VSS bumps. The derivative's mesh has a second
