@@ -47,3 +47,27 @@ stage_margins   PASS    mean optimism after margins -1.4 (placement), -2.5 (tree
    M6        83      30.18         22.75  FAIL
 
 Not run here: the hand-off views (``make views``), which came after this commit.
+
+Clean checkout of fb56f8f
+-------------------------
+
+``make signoff`` in a fresh clone of commit fb56f8f with an empty ``build/``, on this machine with
+nothing else running: the five-lane block on 6 threads, the derivative and A0 on 4 each side by side,
+then A1's metal-only stage on A0's layout. It took 2 hours 42 minutes, from 17:24 to 20:06. Each final
+DEF came out byte for byte equal to that of the working build from which the layouts in the README were
+signed off (``r12_vt``, ``l4_held``, ``l4a0_held``, ``l4a1_held``), and the threshold step moved the same
+21,222 cells. Every ``signoff run`` compared its figures with ``runs/signoff.csv`` and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rigaudon_lta-r12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rigaudon_lta_l4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rigaudon_lta_l4_a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rigaudon_lta_l4_a1: 31 passed; not applicable: antenna, rebuilt, levels
+
+The own checks gave 9 of 9 on the five-lane block, the derivative and A0, and 8 of 9 on A1, whose RC
+correlation stops with EST-0005 as listed in ``signoff/pending``. ``make views-check`` passed on all
+four. ``make r12-check`` passed port hold (+14.67 ps) and the pin nets and failed the pending
+hold-buffer goal (2,355 buffers, 171.7 um2), so ``make signoff`` exited with status 2, from that goal
+and A1's RC correlation alone. ``make l4a1-lef-check`` is not among the steps of ``make signoff`` and was
+not run here.

@@ -34,9 +34,10 @@ floorplan rule made each die a little smaller, so the power-feed tables were mad
 layouts, and `signoff run` was repeated on the five-lane block, the derivative and A0 (A1's ran after).
 The five-lane block's final stage then ran again on that routed database with the threshold step, which
 moves 21,222 signal cells from LVT to RVT where setup and slew allow, and changes no wire (runs record
-"Threshold recovery on the routed database", run `r12_vt`, signed off by `make signoff-r12`). No run of
-`make signoff` from a clean checkout has been made for these layouts, and there is no release commit for
-them.
+"Threshold recovery on the routed database", run `r12_vt`, signed off by `make signoff-r12`). `make
+signoff` in a fresh clone of fb56f8f rebuilt all four layouts byte for byte in 2 hours 42 minutes, and
+each `signoff run` gave SIGNOFF PASS (runs record "make signoff from a clean checkout"). There is no
+release commit for them.
 
 - `signoff/rigaudon_lta_l4.toml`: **SIGNOFF PASS**, 28 checks, goals 6 of 6, no ECO edit.
 - `signoff/rigaudon_lta_l4_a0.toml`: **SIGNOFF PASS**, 28 checks, goals 5 of 5, no ECO edit, 870 spare gates and flops.
@@ -149,9 +150,9 @@ Open, and known weaknesses:
   because A1's rerouted nets carry no global-route guides. The route script copies their wires from its
   scratch session but not the guides. A0 passes the check.
 - A1 uses 34 of A0's 870 spare gates and flops, in 8 of its 58 groups, at most 22.4 um from the register that each serves. The flag reaches its 18 gates through two copies made of spare inverters, because one net with 18 loads came within 3 ps of the slew limit at SS on release 1.3's placement.
-- These layouts were built in a working build and signed off there; no run of `make signoff` from a
-  clean checkout has been made for them, and the changed `make signoff` recipe (three products side by
-  side, then A1) has not run as a whole.
+- `make signoff` exits with status 2 on these layouts, from the two pending items that its steps check
+  (the five-lane block's hold-buffer goal in `make r12-check`, A1's RC correlation among its own checks);
+  every `signoff run` in it passes.
 
 ## Earlier releases
 
